@@ -3,6 +3,7 @@
   "files": [
     "rtl/mlc_clock_gate.sv",
     "rtl/mlc_sram.sv",
+    "rtl/mlc_lane_adder.sv",
     "rtl/mlc_mac.sv",
     "rtl/mlc_cordic_vector.sv",
     "rtl/mlc_cordic_rotate.sv",

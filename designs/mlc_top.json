@@ -5,6 +5,7 @@
     "rtl/mlc_reset_sync.sv",
     "rtl/mlc_clock_gate.sv",
     "rtl/mlc_sram.sv",
+    "rtl/mlc_lane_adder.sv",
     "rtl/mlc_mac.sv",
     "rtl/mlc_cordic_vector.sv",
     "rtl/mlc_cordic_rotate.sv",
@@ -62,7 +63,8 @@
       "+test=commit_under_backpressure +seed=6",
       "+test=core_reset_during_basis_writes +seed=7",
       "+test=ahb_errors +seed=8",
-      "+test=second_commit +seed=9"
+      "+test=second_commit +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

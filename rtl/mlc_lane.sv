@@ -53,6 +53,7 @@ module mlc_lane #(
       return 1;
   endfunction
 
+  // Source index (or flag) that one field of a chain's term uses, -1 when it uses none.
   function automatic int op_field(input int field, input int chain, input int term);
     int result;
     result = -1;
@@ -108,9 +109,9 @@ module mlc_lane #(
   endfunction
 
   // SCHEDULE
-  // The chain list is already longest first, so placing in list order is the stable sort.
-  // Each chain goes to the least loaded unit (lowest index on a tie) and follows that unit's
-  // earlier chains back to back. Bits [64c+31:64c] hold the unit, [64c+63:64c+32] the start slot.
+  // Chains are placed longest first, in list order among equal lengths. Each goes to the
+  // least loaded unit (lowest index on a tie) and follows that unit's earlier chains back
+  // to back. Bits [64c+31:64c] hold the unit of chain c, [64c+63:64c+32] its start slot.
   function automatic logic [64*CHAINS-1:0] place_chains();
     logic [64*CHAINS-1:0] placement;
     int load [M];
@@ -118,14 +119,18 @@ module mlc_lane #(
     placement = '0;
     for (int unit = 0; unit < M; unit++)
       load[unit] = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      best = 0;
-      for (int unit = 1; unit < M; unit++)
-        if (load[unit] < load[best])
-          best = unit;
-      placement[64*chain +: 32] = best;
-      placement[64*chain+32 +: 32] = load[best];
-      load[best] = load[best] + chain_length(chain);
+    for (int length = 14; length >= 1; length--) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain_length(chain) == length) begin
+          best = 0;
+          for (int unit = 1; unit < M; unit++)
+            if (load[unit] < load[best])
+              best = unit;
+          placement[64*chain +: 32] = best;
+          placement[64*chain+32 +: 32] = load[best];
+          load[best] = load[best] + length;
+        end
+      end
     end
     return placement;
   endfunction
@@ -239,7 +244,7 @@ module mlc_lane #(
     end else begin
       odd <= !odd;
       took_gate0 <= odd & full;
-      valid <= {valid[11:1], odd ? full : took_gate0};
+      valid <= {valid[11:1], take};
     end
   end
 
@@ -276,7 +281,7 @@ module mlc_lane #(
       full <= 1'b0;
     else if (in_valid && in_pulse == 3'd7)
       full <= 1'b1;
-    else if (boundary && !odd && took_gate0)
+    else if (take && !odd)
       full <= 1'b0;
   end
 
@@ -325,8 +330,8 @@ module mlc_lane #(
   end
 
   // STAGE STORES
-  // Positions that only shift live here. Position 0, and position 1 of a word written
-  // late, belong to the write-back of the chain that produces the word.
+  // Words in positions 0 and 1 are held by the write-back of the chain that produces them.
+  // Deeper positions only shift.
   logic        x_take_clk;
   logic        x_clk;
   logic        p_clk;
@@ -669,7 +674,7 @@ module mlc_lane #(
   end
 
   // PHASE UNIT
-  // Both CORDICs load at a boundary and finish within 15 run cycles, before the next one.
+  // Both CORDICs load at a boundary and finish 14 run cycles later, before the next one.
   logic [15:0] vector_phase;
   logic [15:0] rotate_cosine;
   logic [15:0] rotate_sine;

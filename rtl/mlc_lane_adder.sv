@@ -1,5 +1,4 @@
-// Brent-Kung adder that keeps the carry depth logarithmic whatever the synthesis mapping.
-(* keep_hierarchy *)
+// Brent-Kung parallel-prefix adder for the carry chains of the lane datapath.
 module mlc_lane_adder #(
   parameter int WIDTH = 40
 ) (

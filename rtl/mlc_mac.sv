@@ -151,26 +151,53 @@ module mlc_mac (
   end
 
   // ACCUMULATOR
-  // A negated product is ~sum + ~carry + 2. One +1 fills the free low bit of the shifted
-  // carry, the other is the adder's carry in.
+  // The sum is held as two 20-bit halves and the carry owed by the low half to the high half,
+  // so no carry chain in the loop is longer than 20 bits. A negated product is
+  // ~sum + ~carry + 2. One +1 fills the free low bit of the shifted carry, the other is the
+  // carry in of the low half.
+  logic [19:0] low_half;
+  logic [19:0] high_half;
+  logic        owed_carry;
   logic [39:0] base;
+  logic        base_carry;
   logic [79:0] merged;
-  logic [39:0] accumulator_next;
+  logic [39:0] merged_sum;
+  logic [39:0] merged_carry;
+  logic [20:0] low_next;
+  logic [19:0] high_next;
 
-  assign base = first_product ? {{9{init_product[15]}}, init_product, round_product, 14'b0} : accumulator;
+  assign base = first_product ? {{9{init_product[15]}}, init_product, round_product, 14'b0} : {high_half, low_half};
+  assign base_carry = !first_product & owed_carry;
   assign merged = compress(base, product_sum ^ {40{negate_product}}, product_carry ^ {40{negate_product}});
+  assign merged_sum = merged[39:0];
+  assign merged_carry = merged[79:40] | {39'b0, negate_product};
 
   mlc_lane_adder #(
-    .WIDTH (40)
-  ) u_adder (
-    .left     (merged[39:0]),
-    .right    (merged[79:40] | {39'b0, negate_product}),
+    .WIDTH (21)
+  ) u_low_adder (
+    .left     ({1'b0, merged_sum[19:0]}),
+    .right    ({1'b0, merged_carry[19:0]}),
     .carry_in (negate_product),
-    .sum      (accumulator_next)
+    .sum      (low_next)
   );
 
-  always_ff @(posedge clk)
-    accumulator <= accumulator_next;
+  mlc_lane_adder #(
+    .WIDTH (20)
+  ) u_high_adder (
+    .left     (merged_sum[39:20]),
+    .right    (merged_carry[39:20]),
+    .carry_in (base_carry),
+    .sum      (high_next)
+  );
+
+  always_ff @(posedge clk) begin
+    low_half <= low_next[19:0];
+    owed_carry <= low_next[20];
+    high_half <= high_next;
+  end
+
+  // WRITE-BACK VALUE
+  assign accumulator = {high_half + {19'b0, owed_carry}, low_half};
 
   // SATURATION
   logic signed [24:0] rounded;

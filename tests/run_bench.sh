@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench once with Verilator and runs every run.
 set -u
 
 cd "$(dirname "$0")/.."

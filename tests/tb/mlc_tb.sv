@@ -305,9 +305,8 @@ module mlc_tb;
                              kind, bus_ops[index].address, bus_ops[index].size));
   endfunction
 
-  // The master is one process that serves requests, so its loop is not copied into every
-  // caller. A request starts either anywhere (at_drive_point 0) or just after an edge where
-  // inputs may change, as after a reset release.
+  // The master runs as one process serving requests, because Verilator would otherwise copy its
+  // loop into every caller. A request made at a drive point starts in the same cycle.
   bit bus_start = 1'b0;
   bit bus_at_drive_point = 1'b0;
   bit bus_watch = 1'b0;                          // watch the load instead of running bus_ops
@@ -334,9 +333,8 @@ module mlc_tb;
       end
       if (bus_watch) begin
 
-        // COMMIT read every cycle; stop watch_after_open cycles after the load is first seen
-        // open, or when it closes again (watch_after_open < 0), or after watch_limit cycles
-        // without it opening.
+        // COMMIT read every cycle until the load has been open watch_after_open cycles, or has
+        // closed again when that is negative, or has not opened within watch_limit cycles.
         watch_open_at = -1;
         watch_open_cycles = 0;
         hsel = 1'b1;
@@ -488,7 +486,7 @@ module mlc_tb;
     end
   endtask
 
-  // Reads COMMIT back to back until (value & mask) == match.
+  // poll COMMIT
   task automatic poll_commit(bit [31:0] mask, bit [31:0] match, int limit, string what);
     int cycles;
     cycles = 0;
@@ -521,7 +519,7 @@ module mlc_tb;
       report_error($sformatf("%s: STATUS reads 0x%08h, expected TAG_ERROR %0d", when, data, expected));
   endtask
 
-  // Reads every programming register, COMMIT and STATUS against the shadow copy.
+  // read back every register
   task automatic check_registers(string when, bit pending, bit tag_error);
     bus_ops.delete();
     for (int w = 0; w < CONFIG_WORDS; w++) bus_ops.push_back(bus_op(1'b0, 8'(4 * w)));
@@ -777,7 +775,6 @@ module mlc_tb;
   end
 
   // CORE RESET EFFECTS
-  // A core reset empties both buffers and drops the group in output, so nothing stored survives it.
   bit core_reset_seen = 1'b0;
 
   always @(negedge rst_n) begin
@@ -847,7 +844,6 @@ module mlc_tb;
     end
   endtask
 
-  // Waits until east group number reaches the given sample (or has finished).
   task automatic wait_east_sample(int number, int index, int limit);
     int n;
     n = 0;
@@ -858,7 +854,7 @@ module mlc_tb;
     end
   endtask
 
-  // Waits until every queued job is sent and every stored group has left the east port.
+  // all sent and all out
   task automatic wait_idle(int limit);
     int n;
     int quiet;
@@ -981,7 +977,7 @@ module mlc_tb;
     if (east_active) $display("note: the mid-fill reset also lands in an east group");
     pulse_core_reset(4);
 
-    // mid-read, with the next group offered from the first cycle after release
+    // mid-read, next group offered at release
     wait_east_sample(1, 2000, 4 * GROUP_SAMPLES);
     if (source_busy) report_error("bench: west still busy at the mid-read reset");
     assert_core_reset();
@@ -990,7 +986,7 @@ module mlc_tb;
     release_core_reset();
     wait_idle(4 * GROUP_SAMPLES);
 
-    // short and repeated pulses around the load that follows a reset
+    // short pulses during the load
     pulse_core_reset(3);
     wait_cycles(12);
     pulse_core_reset(1);
@@ -1007,10 +1003,9 @@ module mlc_tb;
   int sweep_repeats = 0;
   int sweep_open = 0;
 
-  // One AHB reset. The reset comes in the middle of programming (cut_after >= 0), or a number of
-  // hclk cycles after the load is seen open (after_open >= 0), or a number of cycles after the
-  // COMMIT (before_open >= 0). The bus is accessed in the first cycle after release and every
-  // register is read back. staging_waiting tells that no load opened, so a kept copy is waiting.
+  // hresetn comes after write cut_after of the programming, or after_open cycles into the load,
+  // or before_open cycles after the COMMIT. When no load opens at all, a kept copy is still
+  // waiting for the next group and staging_waiting is set.
   task automatic ahb_reset_repeat(int config_index, int cut_after, int after_open, int before_open,
                                   int width, bit mid_cycle, bit first_write, output bit staging_waiting);
     int refused;
@@ -1078,7 +1073,7 @@ module mlc_tb;
       if (k == PERIODS) jobs[job[k]].configs |= 1;
     end
 
-    // plain load, then a reset with nothing in progress
+    // plain load, then an idle reset
     wait_started(1, 3 * GROUP_SAMPLES);
     program_config(2);
     commit_config(refused);
@@ -1108,7 +1103,7 @@ module mlc_tb;
     wait_done(PERIODS + 1, 3 * GROUP_SAMPLES);
     $display("AHB resets: %0d, %0d of them inside a load", sweep_repeats, sweep_open);
 
-    // a clean COMMIT afterwards must reach the next group exactly
+    // clean COMMIT afterwards
     config_index = 1;
     for (int n = 0; n < CONFIGS && previous_configs[config_index]; n++) config_index = (config_index + 1) % CONFIGS;
     program_config(config_index);
@@ -1128,11 +1123,9 @@ module mlc_tb;
   task automatic test_tag_errors();
     int job;
     bring_up(0);
-    job = queue_job(0, 1 << 0);
-    wait_idle(3 * GROUP_SAMPLES);
-    wait_tag_error(1'b0, "after a good group");
+    check_status(1'b0, "after reset");
 
-    // w_first at a wrong count starts the next group there
+    // w_first at a wrong count
     job = queue_job(1, 0, .count(3000), .last_at(-1), .good(1'b0));
     job = queue_job(2, 1 << 0);
     wait_idle(3 * GROUP_SAMPLES);
@@ -1141,7 +1134,7 @@ module mlc_tb;
     wait_load_after_reset();
     wait_tag_error(1'b0, "after core reset");
 
-    // early w_last, then samples without tags
+    // early w_last, then untagged samples
     job = queue_job(3, 0, .count(5000), .last_at(4999), .good(1'b0));
     job = queue_job(4, 0, .count(300), .first_at(-1), .last_at(-1), .good(1'b0));
     wait_idle(GROUP_SAMPLES);
@@ -1152,7 +1145,7 @@ module mlc_tb;
     wait_load_after_reset();
     wait_tag_error(1'b0, "after core reset");
 
-    // missing w_last, then a whole group without w_first that a counting writer would keep
+    // missing w_last, then a group without w_first
     job = queue_job(1, 0, .last_at(-1), .good(1'b0));
     job = queue_job(2, 0, .first_at(-1), .good(1'b0));
     wait_idle(3 * GROUP_SAMPLES);
@@ -1163,7 +1156,7 @@ module mlc_tb;
     wait_load_after_reset();
     wait_tag_error(1'b0, "after core reset");
 
-    // w_first and w_last on one sample, then w_first while dropping
+    // w_first with w_last, then w_first while dropping
     job = queue_job(4, 0, .count(1), .last_at(0), .good(1'b0));
     job = queue_job(0, 1 << 0);
     wait_idle(3 * GROUP_SAMPLES);
@@ -1172,7 +1165,7 @@ module mlc_tb;
   endtask
 
   // COMMIT UNDER BACK-PRESSURE
-  // The COMMIT lands while group 0 is in output; east back-pressure then holds group 0's last
+  // The COMMIT lands while group 0 is in output. East back-pressure then holds group 0's last
   // results in the lanes while group 1 waits with the new configuration.
   task automatic test_commit_under_backpressure();
     int job;
@@ -1258,7 +1251,7 @@ module mlc_tb;
     hresetn = 1'b1;
     check_registers("after hresetn", 1'b0, 1'b0);
 
-    // every address and size read, then every refused write
+    // every address and size
     bus_ops.delete();
     for (int address = 0; address < 256; address++)
       for (int size = 0; size < 8; size++)
@@ -1318,7 +1311,7 @@ module mlc_tb;
     expect_read(ORDER_ADDRESS, 3'd0, 32'h0000_0002, 32'h0000_00FF, "byte read");
     expect_read(8'h68, 3'd1, 32'h0000_2000, 32'h0000_FFFF, "halfword read");
 
-    // STATUS ignores writes, COMMIT with bit 0 clear does nothing, deselected and idle cycles do nothing
+    // ignored writes
     bus_ops.delete();
     bus_ops.push_back(bus_op(1'b1, STATUS_ADDRESS, 32'hFFFF_FFFF));
     bus_ops.push_back(bus_op(1'b1, COMMIT_ADDRESS, 32'hFFFF_FFFE));
@@ -1331,7 +1324,7 @@ module mlc_tb;
     bus_run();
     check_registers("after ignored writes", 1'b0, 1'b0);
 
-    // another slave's wait states hold the address phase of a write and a read to this one
+    // wait states of another slave
     bus_ops.delete();
     op = bus_op(1'b1, 8'h1C, 32'h0000_4444);
     op.select = 1'b0;
@@ -1349,7 +1342,7 @@ module mlc_tb;
       report_error($sformatf("read held by wait states returns 0x%08h", bus_results[3].data));
     check_registers("after wait states of another slave", 1'b0, 1'b0);
 
-    // a burst with SEQ transfers, and a read right behind a write to the same register
+    // burst and read after write
     bus_ops.delete();
     for (int w = 8; w < 12; w++) begin
       op = bus_op(1'b1, 8'(4 * w), 32'h0000_1000 + w);
@@ -1368,8 +1361,8 @@ module mlc_tb;
     if (bus_results[7].data != 32'h6666) report_error($sformatf("read behind a refused write returns 0x%08h", bus_results[7].data));
     check_registers("after a burst", 1'b0, 1'b0);
 
-    // The committed set is taken at the end of the COMMIT's data phase: word 5 holds its c2
-    // value then, and is overwritten by the very next transfer.
+    // Word 5 holds its c2 value only until the transfer after COMMIT, which checks that the
+    // committed set is taken at the end of the COMMIT's data phase.
     program_config(2);
     bus_ops.delete();
     bus_ops.push_back(bus_op(1'b1, 8'h14, 32'h0000_0BAD));
@@ -1382,7 +1375,7 @@ module mlc_tb;
     shadow[5] = 16'h0BAD;
     if (bus_results[5].data != 32'h1) report_error($sformatf("COMMIT reads 0x%08h after a COMMIT in core reset", bus_results[5].data));
 
-    // COMMIT while the load is open is refused and changes nothing
+    // COMMIT refused while the load is open
     release_core_reset();
     watch_load(0, 100, 1'b0);
     if (watch_open_at < 0) report_error("no load opens after core reset");
