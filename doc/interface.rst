@@ -338,7 +338,9 @@ These transfers get an ERROR response and change nothing:
 - ``hsize`` above 2 (wider than 32 bits),
 - a misaligned transfer (a halfword at an odd address, a word at an address that
   is not a multiple of 4),
-- a COMMIT write with bit 0 set while the load is open (see below).
+- any write to COMMIT while the load is open, whatever its data (see below),
+- a write to COMMIT in the first two ``hclk`` cycles after ``hresetn`` rises,
+  while the request synchronizer still shows its reset value.
 
 ERROR takes the usual two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
 ``hreadyout`` 1 with ``hresp`` 1.
@@ -433,8 +435,9 @@ Where requests meet
      - not included. The committed set takes the registers as they stand at
        the end of the COMMIT's data phase, and this write completes one cycle
        later
-   * - COMMIT while the load is open (synchronized request high)
-     - ERROR. The committed set and pending do not change
+   * - Any write to COMMIT while the load is open (synchronized request high)
+     - ERROR, whatever the data, so that the response depends on registers
+       alone. The committed set and pending do not change
    * - COMMIT accepted in the last cycles before the synchronized request rises
      - included in the load that follows, because the set is held only from
        the synchronized request's rise and pending clears only at the

@@ -307,7 +307,35 @@ the writer needs to fill the other buffer.
 
 M is a parameter of ``mlc_bank_lane`` and ``mlc_lane`` (accepted range 6 to 8)
 and the top never overrides it. It is set after the first synthesis to the
-value that comes nearest 17,000 partition cells. Until then M = 7.
+value that comes nearest 17,000 partition cells. The first synthesis of the
+partition, with the flow's settings, gave these counts (SRAMs included, the
+buffers that the flow removes before placement left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18
+
+   * - M
+     - Cells
+     - Flip-flops
+     - Cell area (um2, SRAMs aside)
+   * - 6
+     - 30,055
+     - 6,630
+     - 561,000
+   * - 7
+     - 33,545
+     - 6,808
+     - 596,000
+   * - 8
+     - 34,687
+     - 6,916
+     - 617,000
+
+We set M = 6, the nearest. Every M lies well above the estimate, because the
+stage stores hold about 4,500 bits a lane (the filtered-sample store alone
+2,288) and M changes only the MAC count. The outline grows in height to match
+(see Floorplan).
 
 The workload run reports ``group_cycles``, the cycles from a group's ``w_last``
 to its ``e_last``, against the limit of 8,192. A group that follows a

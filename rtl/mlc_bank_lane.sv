@@ -1,6 +1,6 @@
 // Bank-and-lane partition: four buffer SRAMs, their read pipeline and one lane.
 module mlc_bank_lane #(
-  parameter int M = 7
+  parameter int M = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Lane that filters, phase-aligns and drains one pixel per period.
 module mlc_lane #(
-  parameter int M = 7
+  parameter int M = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
