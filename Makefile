@@ -1,0 +1,12 @@
+include flow/flow.mk
+include checks.mk
+
+.DEFAULT_GOAL := place-top
+
+.PHONY: synth-bank place-bank abstract-bank synth-top place-top
+
+synth-bank: build/mlc_bank_lane/synth.v
+place-bank: build/mlc_bank_lane/placed.odb
+abstract-bank: $(BANK_VIEWS)
+synth-top: build/mlc_top/synth.v
+place-top: build/mlc_top/placed.odb

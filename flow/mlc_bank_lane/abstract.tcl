@@ -1,0 +1,26 @@
+# One corner a session: with several loaded, every view gets the slow clock-to-output.
+set corner $::env(CORNER)
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+set libraries [dict create \
+  slow [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
+  typ [list $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] \
+  fast [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+
+foreach library [dict get $libraries $corner] {
+  read_liberty $library
+}
+read_db $::env(ODB)
+
+# TIMING_VIEW selects the constraints' view mode, which leaves the clock port without a driver.
+read_sdc [file join [file dirname [info script]] mlc_bank_lane.sdc]
+source $kit/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mlc_bank_lane_$corner -cell_name mlc_bank_lane \
+  $::env(VIEWS)/mlc_bank_lane_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_bank_lane.lef
+}

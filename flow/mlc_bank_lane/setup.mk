@@ -1,0 +1,37 @@
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export POST_SYNTH_TCL = $(FLOW_DIR)/lib/scan_replace.tcl
+
+# FLOORPLAN
+# The stock outline only seeds the database. floorplan.tcl sets the real one at the fixed width.
+export CORE_UTILIZATION = 52
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/lib/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/lib/routing.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+
+# PLACEMENT
+# Timing-driven global placement stays off with scan flops in the netlist.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/check.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
