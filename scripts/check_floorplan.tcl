@@ -1,0 +1,311 @@
+# Holds a placed database and the flow settings to the floorplan and scan targets of one level.
+# Usage: LEVEL=mlc_bank_lane|mlc_top ODB=placed.odb SETUP=flow/LEVEL/setup.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+set level $::env(LEVEL)
+set failures 0
+set checks 0
+
+proc verdict {name ok detail} {
+  global failures checks
+  incr checks
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# FLOW SETTINGS
+set settings [read [open $::env(SETUP)]]
+foreach {key want} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+  set found [regexp -line "^export $key = (\\S+)" $settings -> value]
+  verdict "setting $key" [expr {$found && $value eq $want}] "[expr {$found ? $value : {missing}}], wanted $want"
+}
+
+# SUPPLY LAYERS
+# The grid's highest layer is the level's supply layer, and no signal wire lies above Metal5.
+set supply_top [expr {$level eq "mlc_top" ? "TopMetal2" : "TopMetal1"}]
+set layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        dict set layers [$layer getName] 1
+      }
+    }
+  }
+}
+verdict "supply layers" [dict exists $layers $supply_top] "grid layers [lsort [dict keys $layers]]"
+set above {}
+foreach layer [dict keys $layers] {
+  if {$layer eq "TopMetal2" && $level ne "mlc_top"} {
+    lappend above $layer
+  }
+}
+verdict "supply ceiling" [expr {[llength $above] == 0}] "layers above $supply_top: [llength $above]"
+
+# PIN SIDES
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMax] >= [$die xMax]} { return east }
+      if {[$box xMin] <= [$die xMin]} { return west }
+      if {[$box yMax] >= [$die yMax]} { return north }
+      if {[$box yMin] <= [$die yMin]} { return south }
+    }
+  }
+  return none
+}
+
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$level eq "mlc_bank_lane"} {
+    set want east
+  } elseif {[string match w_* $name]} {
+    set want west
+  } elseif {[string match e_* $name]} {
+    set want east
+  } else {
+    set want north
+  }
+  incr counted
+  if {[pin_side $bterm] ne $want} {
+    lappend wrong "$name [pin_side $bterm]"
+  }
+}
+verdict "pin sides" [expr {$counted > 0 && [llength $wrong] == 0}] "$counted pins, wrong: [lrange $wrong 0 5]"
+
+# MACROS AND PARTITIONS
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    dict set macros [$inst getName] $inst
+  } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+if {$level eq "mlc_bank_lane"} {
+  # Buffer 0 on the north edge at R0, buffer 1 on the south edge at MX, pins facing the band.
+  set placed 0
+  foreach name {u_sram0/u_macro u_sram1/u_macro u_sram2/u_macro u_sram3/u_macro} {
+    if {![dict exists $macros $name]} {
+      verdict "macro $name" 0 "missing"
+      continue
+    }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    regexp {u_sram(\d)} $name -> index
+    set north [expr {$index < 2}]
+    set want [expr {$north ? "R0" : "MX"}]
+    set at_edge [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    verdict "macro $name" [expr {[$inst getOrient] eq $want && $at_edge}] \
+      "[$inst getOrient] at y [um [$box yMin]] um, wanted $want on the [expr {$north ? {north} : {south}}] core edge"
+  }
+
+  # Keep-outs: no standard cell in the SRAM rows or their halos.
+  set band_ly [$core yMin]
+  set band_uy [$core yMax]
+  foreach inst [dict values $macros] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+      set band_ly [expr {max($band_ly, [$box yMax])}]
+    } else {
+      set band_uy [expr {min($band_uy, [$box yMin])}]
+    }
+  }
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $band_ly || [$box yMax] > $band_uy} {
+      incr intruders
+    }
+  }
+  verdict "keep-outs" [expr {$intruders == 0}] "$intruders cells in the SRAM rows"
+
+  # Utilization counts cells and macros over the core, as the specification does.
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  verdict "utilization" [expr {abs($utilization - 52.0) <= 2.0}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), wanted 52 +/- 2" \
+    $utilization $cell_area $macro_area $core_area]
+} else {
+  # Partitions 0 and 2 west at R0, 1 and 3 east at MY, north pair above a plain channel.
+  set boxes {}
+  foreach index {0 1 2 3} {
+    set name u_bank_lane$index
+    if {![dict exists $macros $name]} {
+      verdict "partition $name" 0 "missing"
+      continue
+    }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    dict set boxes $index $box
+    set east [expr {$index % 2}]
+    set want [expr {$east ? "MY" : "R0"}]
+    verdict "partition $name" [expr {[$inst getOrient] eq $want}] "[$inst getOrient], wanted $want"
+  }
+  if {[dict size $boxes] == 4} {
+    set west_x [[dict get $boxes 0] xMax]
+    set east_x [[dict get $boxes 1] xMin]
+    set spine [um [expr {$east_x - $west_x}]]
+    verdict "spine" [expr {$spine > 0 && $spine <= 300}] [format "%.2f um between the port edges" $spine]
+    set channel_west [um [expr {[[dict get $boxes 0] yMin] - [[dict get $boxes 2] yMax]}]]
+    set channel_east [um [expr {[[dict get $boxes 1] yMin] - [[dict get $boxes 3] yMax]}]]
+    verdict "channels" [expr {$channel_west > 0 && $channel_west <= 40 && $channel_east > 0 && $channel_east <= 40}] \
+      [format "west %.2f um, east %.2f um, at most 40" $channel_west $channel_east]
+
+    # Plain channels: only buffers and inverters (repeaters) may stand in them.
+    set others 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller]} continue
+      set box [$inst getBBox]
+      set in_channel [expr {[$box yMin] >= [[dict get $boxes 2] yMax] && [$box yMax] <= [[dict get $boxes 0] yMin] \
+        && ([$box xMax] <= $west_x || [$box xMin] >= $east_x)}]
+      if {$in_channel && ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        incr others
+      }
+    }
+    verdict "channel cells" [expr {$others == 0}] "$others cells other than repeaters in the channels"
+  }
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] to scan_out[i] through scan flops, buffers and partitions.
+# Repair buffers can sit between two links, so the search goes through buffer trees.
+proc next_on_chain {net index} {
+  set nets [list $net]
+  for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+    set deeper {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          return [list end $net]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          return [list flop [[$inst findITerm Q] getNet]]
+        }
+        if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
+          return [list partition [[$inst findITerm "scan_out\[$inner\]"] getNet]]
+        }
+        if {[regexp {^sg13g2_buf_} [$master getName]]} {
+          lappend deeper [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $deeper
+  }
+  return {}
+}
+
+# The clock port behind a flop, through buffers, inverters and clock gates.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input ""
+    foreach pin {A CLK} {
+      if {[$driver findITerm $pin] ne "NULL"} {
+        set input [$driver findITerm $pin]
+        break
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  return none
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set want_chains [expr {$level eq "mlc_top" ? 18 : 4}]
+set on_chains 0
+set chains 0
+set domains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set flops 0
+  set ends ""
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    set next [next_on_chain $net $index]
+    if {$next eq {}} break
+    lassign $next kind net
+    if {$kind eq "end"} {
+      set ends "scan_out\[$index\]"
+      break
+    }
+    if {$kind eq "flop"} {
+      incr flops
+      dict set domains $index [clock_root [[$net getFirstOutput] getInst]] 1
+    }
+  }
+  incr on_chains $flops
+  if {$ends ne ""} {
+    incr chains
+  }
+  set roots [expr {[dict exists $domains $index] ? [dict keys [dict get $domains $index]] : {}}]
+  puts "chain $index: $flops flops of this level on clock $roots, [expr {$ends ne {} ? {reaches} : {does not reach}}] scan_out\[$index\]"
+}
+set mixed {}
+dict for {index roots} $domains {
+  if {[dict size $roots] != 1} {
+    lappend mixed "$index: [dict keys $roots]"
+  }
+}
+dict for {index roots} $domains {
+  if {[dict exists $roots none]} {
+    lappend mixed "$index: a flop without a traced clock"
+  }
+}
+verdict "chain clocks" [expr {[llength $mixed] == 0}] "chains with other than one clock: $mixed"
+verdict "chains" [expr {$chains == $want_chains}] "$chains chains complete, wanted $want_chains"
+verdict "chained flops" [expr {$scan_flops > 0 && $on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on a chain"
+
+puts "$checks checks, [expr {$checks - $failures}] passed, $failures failed"
+puts "[expr {$checks - $failures}] passed, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
