@@ -26,6 +26,7 @@ module mlc_config_load (
   localparam logic [4:0] OFFSET_B_INDEX = 5'd26;
   localparam logic [4:0] OFFSET_WORD = 5'd25;
   localparam logic [4:0] APPLY_DONE = 5'd26;
+  localparam int WORDS = 27;
 
   typedef enum logic [2:0] {
     RELEASE,
@@ -45,6 +46,8 @@ module mlc_config_load (
   logic              copy_enable;
   logic              keep;
   logic [15:0]       copy_value;
+  logic [15:0]       copy_word;               // capture register of the committed set
+  logic [WORDS-1:0]  copy_select;             // one-hot word index of copy_word, 0 when idle
   logic [23:0][15:0] committed_words;
   logic [23:0][15:0] staging_basis;
   logic [1:0]        staging_order;
@@ -161,6 +164,25 @@ module mlc_config_load (
     endcase
   end
 
+  // CAPTURE REGISTER
+  // A word is captured while the synchronized acknowledge is high and written to the staging
+  // copy one cycle later, again only while it is high, with its index delayed as a one-hot
+  // select. The last word is therefore written in the first check cycle, inside the window
+  // that decides the keep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_word <= 16'd0;
+      copy_select <= '0;
+    end else begin
+      for (int index = 0; index < WORDS; index++) begin
+        copy_select[index] <= copy_enable & (word == 5'(index));
+      end
+      if (copy_enable) begin
+        copy_word <= copy_value;
+      end
+    end
+  end
+
   // STAGING COPY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,20 +190,20 @@ module mlc_config_load (
       staging_order <= 2'd0;
       staging_offset_a <= 16'd0;
       staging_offset_b <= 16'd0;
-    end else if (copy_enable) begin
+    end else if (load_ack_sync) begin
       for (int index = 0; index < BASIS_COUNT; index++) begin
-        if (word == 5'(index)) begin
-          staging_basis[index] <= copy_value;
+        if (copy_select[index]) begin
+          staging_basis[index] <= copy_word;
         end
       end
-      if (word == ORDER_INDEX) begin
-        staging_order <= copy_value[1:0];
+      if (copy_select[ORDER_INDEX]) begin
+        staging_order <= copy_word[1:0];
       end
-      if (word == OFFSET_A_INDEX) begin
-        staging_offset_a <= copy_value;
+      if (copy_select[OFFSET_A_INDEX]) begin
+        staging_offset_a <= copy_word;
       end
-      if (word == OFFSET_B_INDEX) begin
-        staging_offset_b <= copy_value;
+      if (copy_select[OFFSET_B_INDEX]) begin
+        staging_offset_b <= copy_word;
       end
     end
   end

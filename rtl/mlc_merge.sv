@@ -70,23 +70,50 @@ module mlc_merge (
   end
 
   // OUTPUT QUEUE
-  // The east output register is the head and a 15-entry ring holds the rest.
+  // The east output register is the head and a 15-entry ring holds the rest. Every merged
+  // sample is written into the ring, and the head also takes it straight from the merge
+  // register when the ring holds nothing older. This keeps e_ready away from the ring's
+  // storage, which it would otherwise reach through the push decision.
   localparam int BODY = 15;
 
-  logic [33:0]           body [BODY];           // {first, last, q, i}
-  logic [33:0]           body_head;
-  logic [3:0]            body_read;
-  logic [3:0]            body_write;
-  logic [3:0]            body_count;
-  logic                  head_free;
-  logic                  body_pop;
-  logic                  body_push;
+  logic [33:0] body [BODY];           // {first, last, q, i}
+  logic [33:0] body_head;
+  logic [33:0] merge_entry;
+  logic [33:0] head_next;
+  logic [3:0]  body_read;
+  logic [3:0]  body_write;
+  logic [3:0]  body_count;             // entries written and not yet taken by the head
+  logic        body_waiting;
+  logic        head_free;
+  logic        head_take;
+  logic [3:0]  count_kept;
+  logic [3:0]  count_taken;
 
+  assign merge_entry = {merge_first, merge_last, merge_q, merge_i};
   assign body_head = body[body_read];
-  assign head_free = ~e_valid | e_ready;
-  assign body_pop = head_free & (body_count != 4'd0);
-  assign body_push = merge_valid & ~(head_free & (body_count == 4'd0));
+  assign body_waiting = (body_count != 4'd0);
+  assign head_next = body_waiting ? body_head : merge_entry;
 
+  assign head_free = ~e_valid | e_ready;
+  assign head_take = head_free & (body_waiting | merge_valid);
+
+  assign count_kept = body_count + {3'd0, merge_valid};
+  assign count_taken = count_kept - {3'd0, body_waiting | merge_valid};
+
+  // ring storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < BODY; entry++) begin
+        body[entry] <= '0;
+      end
+      body_write <= '0;
+    end else if (merge_valid) begin
+      body[body_write] <= merge_entry;
+      body_write <= ring_next(body_write);
+    end
+  end
+
+  // head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= 1'b0;
@@ -95,43 +122,24 @@ module mlc_merge (
       e_first <= 1'b0;
       e_last <= 1'b0;
     end else if (head_free) begin
-      if (body_count != 4'd0) begin
-        e_valid <= 1'b1;
-        e_first <= body_head[33];
-        e_last <= body_head[32];
-        e_q <= body_head[31:16];
-        e_i <= body_head[15:0];
-      end else begin
-        e_valid <= merge_valid;
-        e_first <= merge_first;
-        e_last <= merge_last;
-        e_q <= merge_q;
-        e_i <= merge_i;
-      end
+      e_valid <= body_waiting | merge_valid;
+      e_first <= head_next[33];
+      e_last <= head_next[32];
+      e_q <= head_next[31:16];
+      e_i <= head_next[15:0];
     end
   end
 
+  // read pointer and count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < BODY; entry++) begin
-        body[entry] <= '0;
-      end
       body_read <= '0;
-      body_write <= '0;
       body_count <= '0;
     end else begin
-      if (body_push) begin
-        body[body_write] <= {merge_first, merge_last, merge_q, merge_i};
-        body_write <= ring_next(body_write);
-      end
-      if (body_pop) begin
+      if (head_take) begin
         body_read <= ring_next(body_read);
       end
-      if (body_push & ~body_pop) begin
-        body_count <= body_count + 4'd1;
-      end else if (body_pop & ~body_push) begin
-        body_count <= body_count - 4'd1;
-      end
+      body_count <= head_free ? count_taken : count_kept;
     end
   end
 
@@ -140,8 +148,10 @@ module mlc_merge (
   endfunction
 
   // LANE HOLD
-  // lane_hold set at edge X stops queue pushes from X+4 on (port register, lane result, merge register),
-  // and it sees the occupancy after X-1, which grows by one an edge at most, so 12 bounds it at 11 + 5 = 16.
+  // The occupancy (head plus ring) grows by one an edge at most. If lane_hold rises at edge X,
+  // the occupancy after X-2 was 11 or less, else it would have risen at X-1. The hold stops
+  // pushes from X+4 on (partition port register, lane result register, merge register), so
+  // the pushes at X-1 to X+3 leave at most 11 + 5 = 16, the queue's size.
   localparam int HOLD_THRESHOLD = 12;
 
   logic [4:0] occupancy;

@@ -29,6 +29,34 @@ module mlc_write_dist (
   localparam logic [1:0] FULL = 2'b10;
   localparam logic [1:0] READING = 2'b11;
 
+  // WEST INPUT REGISTER
+  // The sample bits are loaded every cycle and read only in the cycle after an accept, so the
+  // accept drives the valid flag alone.
+  logic        accept;
+  logic        sample_valid;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic        sample_first;
+  logic        sample_last;
+
+  assign accept = w_valid & w_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i <= '0;
+      sample_q <= '0;
+      sample_first <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      sample_valid <= accept;
+      sample_i <= w_i;
+      sample_q <= w_q;
+      sample_first <= w_first;
+      sample_last <= w_last;
+    end
+  end
+
   // WRITER STATE
   logic [1:0][1:0] buffer_state;
   logic            write_buffer;               // buffer held by the writer
@@ -37,7 +65,7 @@ module mlc_write_dist (
   logic            count_final;                // next sample must carry w_last
 
   // TAG CHECKS
-  logic accept;
+  // The checks run on the input register, one cycle after the accept.
   logic start;
   logic follow;
   logic follow_good;
@@ -45,18 +73,16 @@ module mlc_write_dist (
   logic discard;
   logic store;
 
-  assign accept = w_valid & w_ready;
-  assign start = accept & w_first;
-  assign follow = accept & ~w_first & group_open;
-  assign follow_good = follow & (w_last == count_final);
-  assign complete = follow_good & w_last;
-  assign discard = (start & (group_open | w_last)) | (follow & ~follow_good);
-  assign store = (start & ~w_last) | follow_good;
+  assign start = sample_valid & sample_first;
+  assign follow = sample_valid & ~sample_first & group_open;
+  assign follow_good = follow & (sample_last == count_final);
+  assign complete = follow_good & sample_last;
+  assign discard = (start & (group_open | sample_last)) | (follow & ~follow_good);
+  assign store = (start & ~sample_last) | follow_good;
 
   // BUFFER STATES
   logic [1:0][1:0] buffer_state_next;
   logic            write_buffer_next;
-  logic [1:0]      writer_state_next;
 
   always_comb begin
     buffer_state_next = buffer_state;
@@ -65,7 +91,7 @@ module mlc_write_dist (
     if (complete) begin
       buffer_state_next[write_buffer] = FULL;
       write_buffer_next = ~write_buffer;
-    end else if (store & w_first) begin
+    end else if (store & sample_first) begin
       buffer_state_next[write_buffer] = FILLING;
     end else if (discard) begin
       buffer_state_next[write_buffer] = EMPTY;
@@ -79,19 +105,13 @@ module mlc_write_dist (
     end
   end
 
-  // w_ready is loaded from this cycle's accept so that it falls in the cycle after a completing
-  // w_last whenever the other buffer is not yet empty.
-  assign writer_state_next = buffer_state_next[write_buffer_next];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_state <= {EMPTY, EMPTY};
       write_buffer <= 1'b0;
-      w_ready <= 1'b0;
     end else begin
       buffer_state <= buffer_state_next;
       write_buffer <= write_buffer_next;
-      w_ready <= ~writer_state_next[1];
     end
   end
 
@@ -106,8 +126,8 @@ module mlc_write_dist (
       count_final <= 1'b0;
       tag_error <= 1'b0;
     end else begin
-      if (accept) begin
-        group_open <= store & ~w_last;
+      if (sample_valid) begin
+        group_open <= store & ~sample_last;
       end
       if (start) begin
         count <= 13'd1;
@@ -122,30 +142,35 @@ module mlc_write_dist (
     end
   end
 
-  // WEST INPUT REGISTER
-  logic        sample_valid;
-  logic [15:0] sample_i;
-  logic [15:0] sample_q;
-  logic [12:0] sample_count;
-  logic        sample_buffer;
+  // WEST READY
+  // The buffer states trail the port by one sample, so w_ready is predicted. An accepted sample
+  // with w_last and without w_first, where the group expects its last sample once the input
+  // register is counted, turns the writer to the other buffer. w_ready then falls right after it
+  // if the reader still holds that buffer.
+  logic final_counted;
+  logic final_next;
+  logic ready_stay;
+  logic ready_turn;
+  logic complete_next;
+
+  assign final_counted = follow_good & ~sample_last & (count == 13'd8190);
+  assign final_next = sample_valid ? final_counted : (group_open & count_final);
+  assign ready_stay = ~buffer_state_next[write_buffer_next][1];
+  assign ready_turn = ~buffer_state_next[~write_buffer_next][1];
+  assign complete_next = accept & w_last & ~w_first & final_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_i <= '0;
-      sample_q <= '0;
-      sample_count <= '0;
-      sample_buffer <= 1'b0;
+      w_ready <= 1'b0;
     end else begin
-      sample_valid <= store;
-      if (accept) begin
-        sample_i <= w_i;
-        sample_q <= w_q;
-        sample_count <= w_first ? 13'd0 : count;
-        sample_buffer <= write_buffer;
-      end
+      w_ready <= complete_next ? ready_turn : ready_stay;
     end
   end
+
+  // SAMPLE POSITION
+  logic [12:0] sample_count;
+
+  assign sample_count = sample_first ? 13'd0 : count;
 
   // BANK MAPPING
   logic [1:0] receive_line;
@@ -168,7 +193,7 @@ module mlc_write_dist (
     if (!rst_n) begin
       even_i <= '0;
       even_q <= '0;
-    end else if (sample_valid & ~gate[0]) begin
+    end else if (store & ~gate[0]) begin
       even_i[receive_line] <= sample_i;
       even_q[receive_line] <= sample_q;
     end
@@ -184,9 +209,9 @@ module mlc_write_dist (
       wr_data <= '0;
     end else begin
       wr_en <= '0;
-      if (sample_valid & gate[0]) begin
+      if (store & gate[0]) begin
         wr_en[partition] <= 1'b1;
-        wr_buf <= sample_buffer;
+        wr_buf <= write_buffer;
         wr_half <= pulse[2];
         wr_addr <= {transmit, receive_line, gate[6:1]};
         wr_data <= {sample_q, sample_i, even_q[receive_line], even_i[receive_line]};

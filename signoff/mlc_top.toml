@@ -65,3 +65,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizer and pipeline are bypassed, so the scan controller drives the core reset directly"
