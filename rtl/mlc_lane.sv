@@ -194,16 +194,26 @@ module mlc_lane #(
     mlc_lane_schedule_exceeds_period u_failure ();
   end
 
-  // SLOT COUNTER
+  // SLOT RINGS
+  // Synthesis merges every select register that decodes a single slot into the ring bit
+  // itself, so one shared ring would drive the operand muxes of all units. Each consumer
+  // group therefore has its own copy of the one-hot counter, and rings 0 to M-1 belong to
+  // the MAC units. The copies are kept apart by their own feedback loops.
+  localparam int CONTROL_RING = M;
+  localparam int STAGE_RING = M + 1;
+  localparam int DRAIN_RING = M + 2;
+  localparam int RINGS = M + 3;
+
   logic         run;
   logic         run_clk;
-  logic [P-1:0] slot;          // one-hot
-  logic [P-1:0] slot_next;
+  logic [P-1:0] slot [RINGS];         // one-hot
+  logic [P-1:0] slot_next [RINGS];
   logic         boundary;
+  logic         store_boundary;
 
   assign run = !hold;
-  assign slot_next = {slot[P-2:0], slot[P-1]};
-  assign boundary = run & slot[P-1];
+  assign boundary = run & slot[CONTROL_RING][P-1];
+  assign store_boundary = run & slot[STAGE_RING][P-1];
 
   mlc_clock_gate u_run_gate (
     .clk       (clk),
@@ -212,11 +222,18 @@ module mlc_lane #(
     .gated_clk (run_clk)
   );
 
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n)
-      slot <= P'(1);
-    else
-      slot <= slot_next;
+  for (genvar ring = 0; ring < RINGS; ring++) begin : slot_ring
+    logic [P-1:0] position;
+
+    always_ff @(posedge run_clk or negedge rst_n) begin
+      if (!rst_n)
+        position <= P'(1);
+      else
+        position <= {position[P-2:0], position[P-1]};
+    end
+
+    assign slot[ring] = position;
+    assign slot_next[ring] = {position[P-2:0], position[P-1]};
   end
 
   // PERIOD CONTROL
@@ -252,7 +269,7 @@ module mlc_lane #(
     if (!rst_n)
       need <= 1'b0;
     else
-      need <= run & odd & slot[0];
+      need <= run & odd & slot[CONTROL_RING][0];
   end
 
   // INPUT BUFFER
@@ -359,28 +376,28 @@ module mlc_lane #(
 
   mlc_clock_gate u_x_gate (
     .clk       (clk),
-    .enable    (boundary),
+    .enable    (store_boundary),
     .scan_en   (scan_en),
     .gated_clk (x_clk)
   );
 
   mlc_clock_gate u_p_gate (
     .clk       (clk),
-    .enable    (boundary),
+    .enable    (store_boundary),
     .scan_en   (scan_en),
     .gated_clk (p_clk)
   );
 
   mlc_clock_gate u_y_gate (
     .clk       (clk),
-    .enable    (boundary),
+    .enable    (store_boundary),
     .scan_en   (scan_en),
     .gated_clk (y_clk)
   );
 
   mlc_clock_gate u_z_gate (
     .clk       (clk),
-    .enable    (boundary),
+    .enable    (store_boundary),
     .scan_en   (scan_en),
     .gated_clk (z_clk)
   );
@@ -443,8 +460,9 @@ module mlc_lane #(
   assign b_source[42] = offset;
 
   // MAC UNITS
-  // Every operand select is decoded from the next slot and registered, so the operand
-  // cycle holds only the AND-OR over the sources that the unit really uses.
+  // Every operand select, chain start, rounding bias and sign is decoded from the next state
+  // of the unit's own ring and registered, so the operand cycle holds only the AND-OR over
+  // the sources that the unit really uses.
   logic signed [39:0] accumulator [M];
   logic signed [17:0] rounded_wide [M];
   logic signed [15:0] rounded_narrow [M];
@@ -469,7 +487,7 @@ module mlc_lane #(
           if (!rst_n)
             selected <= MASK[0];
           else
-            selected <= |(slot_next & MASK);
+            selected <= |(slot_next[unit] & MASK);
         end
 
         assign a_select[source] = selected;
@@ -487,7 +505,7 @@ module mlc_lane #(
           if (!rst_n)
             selected <= MASK[0];
           else
-            selected <= |(slot_next & MASK);
+            selected <= |(slot_next[unit] & MASK);
         end
 
         assign b_select[source] = selected;
@@ -505,7 +523,7 @@ module mlc_lane #(
           if (!rst_n)
             selected <= MASK[0];
           else
-            selected <= |(slot_next & MASK);
+            selected <= |(slot_next[unit] & MASK);
         end
 
         assign init_select[source] = selected;
@@ -527,9 +545,9 @@ module mlc_lane #(
         round <= ROUND_MASK[0];
         negate <= NEGATE_MASK[0];
       end else begin
-        first <= |(slot_next & FIRST_MASK);
-        round <= |(slot_next & ROUND_MASK);
-        negate <= |(slot_next & NEGATE_MASK);
+        first <= |(slot_next[unit] & FIRST_MASK);
+        round <= |(slot_next[unit] & ROUND_MASK);
+        negate <= |(slot_next[unit] & NEGATE_MASK);
       end
     end
 
@@ -570,7 +588,8 @@ module mlc_lane #(
   // WRITE-BACK
   // The correlation keeps only bits 35..16 of its exact sums, which is all the CORDIC reads.
   // A chain whose last term issues in slot s is written at the end of slot s+3. A write
-  // that reaches the boundary edge or later goes straight into position 1.
+  // that reaches the boundary edge or later goes straight into position 1. The write enable
+  // is a bit of the unit's ring, which is already the registered decode of that slot.
   for (genvar chain = 0; chain < CHAINS; chain++) begin : write_back
     localparam int UNIT = chain_unit(chain);
     localparam int LAST = chain_start(chain) + chain_length(chain) - 1;
@@ -580,7 +599,7 @@ module mlc_lane #(
 
     mlc_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    (run & slot[WRITE_SLOT]),
+      .enable    (run & slot[UNIT][WRITE_SLOT]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
@@ -682,7 +701,7 @@ module mlc_lane #(
   mlc_cordic_vector u_vector (
     .clk       (run_clk),
     .rst_n     (rst_n),
-    .load      (slot[P-1]),
+    .load      (slot[STAGE_RING][P-1]),
     .real_high (r_store[0]),
     .imag_high (r_store[1]),
     .phase     (vector_phase)
@@ -691,7 +710,7 @@ module mlc_lane #(
   mlc_cordic_rotate u_rotate (
     .clk    (run_clk),
     .rst_n  (rst_n),
-    .load   (slot[P-1]),
+    .load   (slot[STAGE_RING][P-1]),
     .angle  (t_store),
     .cosine (rotate_cosine),
     .sine   (rotate_sine)
@@ -704,17 +723,33 @@ module mlc_lane #(
   end
 
   // DRAIN
+  // The pulse selects and the drain enable are registered from the next ring state, so the
+  // output mux and the drain gate start at local flops. The pair input is static and can be
+  // sampled a cycle early. The boundary edge never enters a drain slot, so valid[12] can be
+  // sampled before it shifts.
   logic        drain;
   logic        drain_clk;
+  logic        drain_ready;
   logic [7:0]  drain_select;
+  logic [7:0]  drain_select_next;
   logic [15:0] drain_i;
   logic [15:0] drain_q;
 
-  for (genvar pulse = 0; pulse < 8; pulse++) begin : drain_slot
-    assign drain_select[pulse] = pair ? slot[12+pulse] : slot[4+pulse];
+  for (genvar pulse = 0; pulse < 8; pulse++) begin : drain_pulse
+    assign drain_select_next[pulse] = pair ? slot_next[DRAIN_RING][12+pulse] : slot_next[DRAIN_RING][4+pulse];
   end
 
-  assign drain = run & valid[12] & (|drain_select);
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_select <= '0;
+      drain_ready <= 1'b0;
+    end else begin
+      drain_select <= drain_select_next;
+      drain_ready <= valid[12] & (|drain_select_next);
+    end
+  end
+
+  assign drain = run & drain_ready;
 
   always_comb begin
     drain_i = '0;
