@@ -25,13 +25,14 @@ endef
 FORCE:
 
 # PARTITION
+include flow/mlc_bank_lane/rtl.mk
 BANK = build/mlc_bank_lane
 BANK_FLOW = flow/mlc_bank_lane
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(BANK_FLOW)/config.mk WORK_HOME=$(BANK)
 BANK_RESULTS = $(BANK)/results/ihp-sg13g2/mlc_bank_lane/base
 BANK_SETUP = $(BANK_FLOW)/config.mk $(BANK_FLOW)/setup.mk $(BANK_FLOW)/mlc_bank_lane.sdc $(FLOW_LIB)
 
-$(BANK)/synth.stamp: $(RTL) $(BANK_SETUP) FORCE
+$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SETUP) $(BANK_FLOW)/rtl.mk FORCE
 	$(stamp)
 
 $(BANK)/synth.v: $(BANK)/synth.stamp

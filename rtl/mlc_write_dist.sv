@@ -155,8 +155,8 @@ module mlc_write_dist (
 
   assign final_counted = follow_good & ~sample_last & (count == 13'd8190);
   assign final_next = sample_valid ? final_counted : (group_open & count_final);
-  assign ready_stay = ~buffer_state_next[write_buffer_next][1];
-  assign ready_turn = ~buffer_state_next[~write_buffer_next][1];
+  assign ready_stay = write_buffer_next ? ~buffer_state_next[1][1] : ~buffer_state_next[0][1];
+  assign ready_turn = write_buffer_next ? ~buffer_state_next[0][1] : ~buffer_state_next[1][1];
   assign complete_next = accept & w_last & ~w_first & final_next;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,7 +6,8 @@ BLOCK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_DIR := $(patsubst %/,%,$(dir $(BLOCK_DIR)))
 RTL_DIR ?= rtl
 
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+include $(BLOCK_DIR)/rtl.mk
+export VERILOG_FILES = $(BANK_RTL)
 export SDC_FILE = $(BLOCK_DIR)/mlc_bank_lane.sdc
 
 # SRAM VIEWS
