@@ -862,6 +862,14 @@ The outline is derived as follows.
 - The logic band is 1,190 - 2 x 191.34 = about 807 um tall.
 - Any growth goes into the height. The height is set from the first placement.
 
+The first placement at M = 6 holds about 740,000 um2 of cells (synthesis and
+the repair buffers that placement adds), not 400,000. At the fixed width of
+1,620.96 um the core is therefore (600,410 + 740,000) / 0.52 / 1,620.96 = about
+1,591 um tall, and the partition's die is 1,636.32 x 1,606.50 um with 7.68 um
+and 7.56 um margins. The logic band grows to about 1,190 um, and the farthest
+SRAM address pin moves about 200 um further from the port edge, which the
+address stage's 5 ns of slack absorbs.
+
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.
 
@@ -882,9 +890,12 @@ row, so each merge pair sits at one height on both sides of the spine.
   about 3,540 um.
 - Die height: 2 x 1,190 + 40 um channel = 2,420 um, plus 20 um at each die edge,
   gives about 2,460 um.
-- The port edges' pin centres are at about 595 um above the bottom of each
-  partition, so about 615 um (south row) and 1,845 um (north row) above the
-  die's bottom edge.
+- With the partition as placed (1,636.32 x 1,606.50 um), a 260.16 um spine and
+  37.80 um channels, and no margin beyond the partitions, the die is
+  3,532.80 x 3,250.80 um.
+- The port edges' pin centres stand at the middle of each partition's logic
+  band, about 803 um above the bottom of each partition, so about 803 um (south
+  row) and 2,447 um (north row) above the die's bottom edge.
 
 Plain channels of 40 um separate the north and south partitions on each side.
 They carry only the west input bus (west side) and the east output bus (east

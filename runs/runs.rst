@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Slow corner (1.08 V, 125 C), ideal clocks, placement parasitics unless a column says otherwise.
+Hold is shown before the clock tree, where it is not yet repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - f95e3fc
+     - mlc_bank_lane
+     - synthesis at M = 6, 7, 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 560,879 / 596,439 / 616,864 cells
+   * - 02
+     - fef4e7b
+     - mlc_bank_lane
+     - placement
+     - -3.18
+     - -345.4
+     - -0.066
+     - not routed
+     - not run
+     - 713,043 cells + 600,410 SRAMs
+   * - 02
+     - fef4e7b
+     - mlc_top
+     - placement
+     - -4.68
+     - -2,270
+     - +0.20
+     - not routed
+     - not run
+     - 311,117 cells
+   * - 03
+     - 0eb33a0
+     - mlc_bank_lane
+     - placement
+     - +0.96
+     - 0
+     - -0.044
+     - not routed
+     - not run
+     - 739,972 cells + 600,410 SRAMs
+   * - 03
+     - 0eb33a0
+     - mlc_top
+     - placement
+     - +0.31
+     - 0
+     - +0.20
+     - not routed
+     - not run
+     - 306,029 cells
