@@ -64,7 +64,8 @@
       "+test=core_reset_during_basis_writes +seed=7",
       "+test=ahb_errors +seed=8",
       "+test=second_commit +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=projection_limits +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,6 +2,7 @@
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import mlc_model as model
@@ -105,6 +106,106 @@ def full_scale_group(seed, basis):
     return samples
 
 
+# PROJECTION LIMIT GROUP
+# Each basis row is full scale on pulses 0 to 6 and -32768 on pulse 7. Drive pattern k puts
+# projection k beyond its 18-bit negative limit and the other two at about +65536 each, and
+# the negated pattern does the same at the positive limit. With pulse 7 near zero the
+# residual y[7] = x[7] + sum of the projections stays inside 16 bits, so it follows the
+# saturated projection to the last LSB.
+LIMIT_SIGNS = (
+    (1, -1, -1, 1, 0, 0, -1),
+    (-1, 0, 1, -1, 1, -1, -1),
+    (1, 1, -1, -1, -1, -1, 0),
+)
+LIMIT_DRIVES = (
+    (-1, 1, 1, -1, -1, -1, 1),
+    (1, -1, -1, 1, -1, 0, 1),
+    (-1, -1, 1, 1, 1, 0, -1),
+)
+LIMIT_KINDS = 2 * len(LIMIT_DRIVES) + 1
+LIMIT_JITTER = 1500
+LIMIT_CENTER = 3000
+LIMITS = [(k, comp, sign) for k in range(3) for comp in range(2) for sign in (-1, 1)]
+
+
+def full_scale(sign):
+    return {1: FULL_SCALE, 0: 0, -1: -32768}[sign]
+
+
+def limit_basis():
+    return [[full_scale(sign) for sign in signs] + [-32768] for signs in LIMIT_SIGNS]
+
+
+def limit_ensemble(rng, kind):
+    if kind == LIMIT_KINDS - 1:
+        return [rng.randint(-32768, FULL_SCALE) for _ in range(model.PULSES)]
+    direction = 1 if kind < len(LIMIT_DRIVES) else -1
+    values = []
+    for sign in LIMIT_DRIVES[kind % len(LIMIT_DRIVES)]:
+        sign *= direction
+        jitter = rng.randint(0, LIMIT_JITTER)
+        values.append(full_scale(sign) - sign * jitter if sign else jitter - LIMIT_JITTER // 2)
+    return values + [rng.randint(-LIMIT_CENTER, LIMIT_CENTER)]
+
+
+def limit_group(seed):
+    rng = random.Random(seed)
+    ensembles = {}
+    for line in range(model.STORED_LINES):
+        for gate in range(model.GATES):
+            x_i = limit_ensemble(rng, gate % LIMIT_KINDS)
+            x_q = limit_ensemble(rng, (gate // LIMIT_KINDS + line) % LIMIT_KINDS)
+            ensembles[line, gate] = list(zip(x_i, x_q))
+
+    samples = []
+    for count in range(model.GROUP_SAMPLES):
+        _, _, pulse, gate, _, line = model.sample_fields(count)
+        samples.append(ensembles[line, gate][pulse])
+    return samples
+
+
+def short_limit_rotation(x_i, x_q, coeff, offset, limited):
+    # Same lane arithmetic, with one limit of projection (k, comp) one LSB short.
+    k, comp, sign = limited
+    clipped = set()
+    proj = [model.project(x_i, coeff, clipped), model.project(x_q, coeff, clipped)]
+    x = (x_i, x_q)[comp]
+    raw = (sum(coeff[k][p] * x[p] for p in range(model.PULSES)) + model.ROUND) >> 15
+    if sign < 0 and raw < -(1 << 17):
+        proj[comp][k] += 1
+    if sign > 0 and raw >= 1 << 17:
+        proj[comp][k] -= 1
+    y_i = model.subtract(x_i, proj[0], coeff, clipped)
+    y_q = model.subtract(x_q, proj[1], coeff, clipped)
+    real, imag = model.autocorrelate(y_i, y_q)
+    theta = model.offset_angle(model.vector_phase(real, imag), offset)
+    cs, sn = model.cordic_rotate(theta)
+    return model.rotate(y_i, y_q, cs, sn, clipped)
+
+
+def limits_seen(samples, config):
+    # Lanes and projection limits (k, comp, sign) that change some east sample.
+    coeff = model.effective_basis(config)
+    ensembles = model.corner_turn(samples)
+    results = model.lane_results(samples, config)
+    east = model.merge_east(results)
+    seen = set()
+    for lane in range(model.PARTITIONS):
+        for limited in LIMITS:
+            changed = [row[:] for row in results]
+            for line_pair in range(2):
+                line = model.lane_line(lane, line_pair)
+                offset = config.offset_a if line < 4 else config.offset_b
+                for gate, ensemble in enumerate(ensembles[line]):
+                    x_i = [i for i, _ in ensemble]
+                    x_q = [q for _, q in ensemble]
+                    z_i, z_q = short_limit_rotation(x_i, x_q, coeff, offset, limited)
+                    changed[line][gate] = replace(results[line][gate], z_i=z_i, z_q=z_q)
+            if model.merge_east(changed) != east:
+                seen.add((lane, limited))
+    return seen
+
+
 # SMALL GROUP
 
 def small_group(seed):
@@ -127,10 +228,10 @@ def legendre_basis():
     return [[min(FULL_SCALE, math.floor(a * 32768 + 0.5)) for a in vector] for vector in vectors]
 
 
-def random_config(seed):
+def random_config(seed, order=3):
     rng = random.Random(seed)
     basis = [[rng.randint(-32768, FULL_SCALE) for _ in range(model.PULSES)] for _ in range(3)]
-    return model.Config(basis, 3, rng.randint(-32768, FULL_SCALE), rng.randint(-32768, FULL_SCALE))
+    return model.Config(basis, order, rng.randint(-32768, FULL_SCALE), rng.randint(-32768, FULL_SCALE))
 
 
 def configs():
@@ -140,6 +241,8 @@ def configs():
         model.Config(legendre, 2, 0, 0x2000),
         model.Config(legendre, 1, 0x1000, -0x1800),
         random_config(3003),
+        model.Config(limit_basis(), 2, 0, 0),
+        random_config(3005, order=0),
     ]
 
 
@@ -151,6 +254,7 @@ def groups(random_basis):
         echo_group(1003, (4000, 12000), 0.3, (500, 3000), 1.8, 60),
         full_scale_group(1004, random_basis),
         small_group(1005),
+        limit_group(1006),
     ]
 
 
@@ -200,6 +304,16 @@ def main():
         if not any(clipping[4, index][stage] for index in range(4)):
             print(f"error: g4 never saturates {stage}")
             return 1
+
+    # The limit group under c4 must bring both limits of every projection to the east port
+    # in every lane.
+    config_list = configs()
+    seen = limits_seen(groups(config_list[3].basis)[6], config_list[4])
+    missing = [(lane, *limited) for lane in range(model.PARTITIONS) for limited in LIMITS
+               if (lane, limited) not in seen]
+    if missing:
+        print(f"error: g6 under c4 hides these projection limits (lane, k, comp, sign): {missing}")
+        return 1
 
     total = 0
     for name, text in sorted(files.items()):

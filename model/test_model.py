@@ -61,7 +61,7 @@ def check_zero_pixel():
             pixel = model.lane_pixel([0] * 8, [0] * 8, coeff, offset)
             assert pixel.z_i == [0] * 8 and pixel.z_q == [0] * 8, "zero input gives nonzero output"
             assert pixel.phase == sum(model.ANGLES), f"phase of zero is {pixel.phase}"
-    return "zero in, zero out under c0..c3, phase 18181"
+    return "zero in, zero out under c0..c5, phase 18181"
 
 
 def check_constant_pixel():

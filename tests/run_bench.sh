@@ -18,6 +18,7 @@ runs=(
   "+test=ahb_errors +seed=8"
   "+test=second_commit +seed=9"
   "+test=test_mode +seed=10"
+  "+test=projection_limits +seed=11"
 )
 
 # BUILD

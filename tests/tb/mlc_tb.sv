@@ -1,8 +1,8 @@
 module mlc_tb;
 
   // SIZES AND ADDRESSES
-  localparam int GROUPS = 6;
-  localparam int CONFIGS = 4;
+  localparam int GROUPS = 7;
+  localparam int CONFIGS = 6;
   localparam int GROUP_SAMPLES = 8192;
   localparam int EAST_SAMPLES = 4096;
   localparam int CONFIG_WORDS = 27;
@@ -1145,9 +1145,9 @@ module mlc_tb;
     wait_load_after_reset();
     wait_tag_error(1'b0, "after core reset");
 
-    // missing w_last, then a group without w_first
+    // missing w_last, then untagged samples ending in w_last
     job = queue_job(1, 0, .last_at(-1), .good(1'b0));
-    job = queue_job(2, 0, .first_at(-1), .good(1'b0));
+    job = queue_job(2, 0, .count(300), .first_at(-1), .last_at(299), .good(1'b0));
     wait_idle(3 * GROUP_SAMPLES);
     wait_tag_error(1'b1, "after a missing w_last");
     job = queue_job(3, 1 << 0);
@@ -1156,12 +1156,13 @@ module mlc_tb;
     wait_load_after_reset();
     wait_tag_error(1'b0, "after core reset");
 
-    // w_first with w_last, then w_first while dropping
+    // w_first with w_last where the group expects its w_last, then w_first while dropping
+    job = queue_job(1, 0, .count(GROUP_SAMPLES - 1), .last_at(-1), .good(1'b0));
     job = queue_job(4, 0, .count(1), .last_at(0), .good(1'b0));
     job = queue_job(0, 1 << 0);
     wait_idle(3 * GROUP_SAMPLES);
-    wait_tag_error(1'b1, "after w_first with w_last");
-    if (discards != 4) report_error($sformatf("bench: %0d discards planned 4", discards));
+    wait_tag_error(1'b1, "after w_first with w_last at count 8191");
+    if (discards != 5) report_error($sformatf("bench: %0d discards planned 5", discards));
   endtask
 
   // COMMIT UNDER BACK-PRESSURE
@@ -1427,18 +1428,40 @@ module mlc_tb;
 
   // TEST MODE
   // With test_mode high and scan_en low the core reset skips its synchronizer, and the
-  // datapath must still work, through a core reset in mid-read.
+  // datapath must still work, through a core reset in mid-read. That reset falls between two
+  // clock edges while the east hold has stopped the lanes, so every flop must clear from the
+  // reset alone and all four lanes must restart in the same cycle. c5 sets every basis row
+  // with order 0, so rows 1 and 2 must play no part.
   task automatic test_test_mode();
     int job;
     int cut;
     test_mode = 1'b1;
-    bring_up(2);
-    job = queue_job(1, 1 << 2);
+    bring_up(5);
+    job = queue_job(1, 1 << 5);
     cut = queue_job(2, 0, .good(1'b0));
     wait_east_sample(0, 1000, 3 * GROUP_SAMPLES);
-    pulse_core_reset(2);
-    job = queue_job(3, 1 << 2);
+    east_hold = 1'b1;
+    wait_cycles(100);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b0;
+    #0.1;
+    if (w_ready || e_valid) report_error("w_ready or e_valid still high just after rst_n falls");
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    east_hold = 1'b0;
+    job = queue_job(3, 1 << 5);
     wait_idle(4 * GROUP_SAMPLES);
+  endtask
+
+  // PROJECTION LIMITS
+  // c4 drives both 18-bit limits of every projection in every lane on g6, and the residual
+  // of pulse 7 carries each limit to the east port.
+  task automatic test_projection_limits();
+    int job;
+    bring_up(4);
+    job = queue_job(6, 1 << 4);
+    wait_idle(3 * GROUP_SAMPLES);
   endtask
 
   // WATCHDOG AND RUN SELECTION
@@ -1468,6 +1491,7 @@ module mlc_tb;
       "ahb_errors": test_ahb_errors();
       "second_commit": test_second_commit();
       "test_mode": test_test_mode();
+      "projection_limits": test_projection_limits();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(300);
