@@ -57,13 +57,13 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The model needs Python 3
 |---|---|
 | `make ci` | the test command: model checks, bench, latency probe, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan and scan check, `signoff run --early` at both levels |
 | `make place-bank`, `make abstract-bank`, `make place-top` | synthesis and placement of each level, the partition's LEF and Liberty views |
-| `bash tests/run_bench.sh` | the ten bench runs alone |
+| `bash tests/run_bench.sh` | the eleven bench runs alone |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 ## Open items
 
 Done: specification, interface and review table; bit-exact model and vectors; RTL of both
-levels with M = 6; the self-checking bench (ten runs, all pass); mutants and coverage at the
+levels with M = 6; the self-checking bench (eleven runs, all pass); mutants and coverage at the
 top through `signoff`; latency probe; four-state Icarus run; constraints by mode; flow through
 placement with the partition's LEF and Liberty views; floorplan and scan check; CI.
 
@@ -73,8 +73,11 @@ Open (each with its figure in `signoff/pending`):
 - Flat timing across the hierarchy, scan shift simulation through every chain, static IR drop.
 - Partition coverage: 81.9% of branches with the workload run alone (the limit of 90% applies
   from RTL freeze); unreachable saturation branches in the rotation CORDIC.
-- Mutant survivors (a projection's negative saturation in one MAC unit, a sample carrying both
-  tags at count 8,191, and register resets that no port shows) wait for better tests.
+- Mutants pass their bars at both levels. Four survivors remain that no sequence at the ports
+  can show: the crossbar's lane 1 valid stuck at 1 (stale pixels that the merge never takes),
+  a write-enable port register without reset (one write into an empty buffer), the bank output
+  register's enable stuck at 1 (the top loads it only with its valid) and the last input-buffer
+  word's enable (overwritten before any take reads it).
 - The partition is 1.8 times the planned cell area, so the top die is 3,533 x 3,251 um against
   the planned 3,540 x 2,460 um.
 - The SRAMs' `A_DOUT` load and `A_MEN` slew exceed their Liberty limits after placement.
