@@ -89,5 +89,5 @@ Not checked here
 - Hold: with ideal clocks the partition reads -0.044 ns and the top +0.20 ns; hold is repaired
   after the clock tree, which has not been built.
 - The SRAM pins' electrical limits (``A_DOUT`` load, ``A_MEN`` slew) seen in run 02.
-- The top die is 3,251 um tall against the plan's 2,460 um, because the partition grew with its
+- The top die is 3,251 um tall against the specification's first estimate of 2,460 um, because the partition grew with its
   cell count (run 01).

@@ -78,7 +78,7 @@ Open (each with its figure in `signoff/pending`):
   a write-enable port register without reset (one write into an empty buffer), the bank output
   register's enable stuck at 1 (the top loads it only with its valid) and the last input-buffer
   word's enable (overwritten before any take reads it).
-- The partition is 1.8 times the planned cell area, so the top die is 3,533 x 3,251 um against
-  the planned 3,540 x 2,460 um.
+- The partition is 1.8 times the estimated cell area, so the top die is 3,533 x 3,251 um against
+  the estimated 3,540 x 2,460 um.
 - The SRAMs' `A_DOUT` load and `A_MEN` slew exceed their Liberty limits after placement.
 - RTL freeze has not been declared.
