@@ -65,6 +65,32 @@ $(BANK_VIEWS) &: $(BANK)/abstract.stamp
 	    > $(BANK)/abstract/$$corner.log 2>&1 || { tail -20 $(BANK)/abstract/$$corner.log; exit 1; }; \
 	done
 
+# Clock tree and routing start from the placed database each time. Global routing stops the
+# run on overflow, ahead of detailed routing.
+$(BANK)/cts.stamp: $(BANK)/placed.odb $(BANK_SETUP) $(addprefix $(BANK_FLOW)/,clock.tcl sram_clock.tcl) FORCE
+	$(stamp)
+
+$(BANK)/cts.odb: $(BANK)/cts.stamp
+	rm -f $(BANK_RESULTS)/4_* $(BANK_RESULTS)/5_* $(BANK_RESULTS)/route.guide
+	$(BANK_ORFS) do-cts
+	cp $(BANK_RESULTS)/4_cts.odb $@
+
+$(BANK)/grt.stamp: $(BANK)/cts.odb $(BANK_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/grt.odb: $(BANK)/grt.stamp
+	rm -f $(BANK_RESULTS)/5_* $(BANK_RESULTS)/route.guide
+	$(BANK_ORFS) do-grt
+	cp $(BANK_RESULTS)/5_1_grt.odb $@
+
+$(BANK)/route.stamp: $(BANK)/grt.odb $(BANK_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/routed.odb: $(BANK)/route.stamp
+	rm -f $(BANK_RESULTS)/5_[23]_* $(BANK_RESULTS)/5_route.*
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(BANK_RESULTS)/5_route.odb $@
+
 # TOP
 TOP = build/mlc_top
 TOP_FLOW = flow/mlc_top

@@ -30,9 +30,22 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/check.tcl
 
 # CLOCK TREE
+# Timing is repaired in post_cts.tcl, after the SDC has been read again against the built tree
+# and the SRAMs have their early branch.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CLOCK_BRANCH_TCL = $(BLOCK_DIR)/sram_clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/lib/post_cts.tcl
+export TREE_SDC_FILE = $(BLOCK_DIR)/mlc_bank_lane.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lib/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The fill step follows detailed routing, so it places fill only. Decap cells, where wanted,
+# go in ahead of detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
