@@ -68,3 +68,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - not routed
      - not run
      - 306,029 cells
+   * - 05
+     - eb2c513
+     - mlc_bank_lane
+     - clock tree (slow / fast)
+     - +0.776 / +4.018
+     - 0 / 0
+     - +0.055 / +0.050
+     - n/a
+     - not run
+     - see run 05
+   * - 05
+     - eb2c513
+     - mlc_bank_lane
+     - global route; detailed route stopped in iteration 2
+     - +0.58
+     - 0
+     - met
+     - 0
+     - 3,075 (unfinished)
+     - see run 05

@@ -11,8 +11,10 @@ around the top level `mlc_top`.
 ![placed partition](runs/mlc_bank_lane_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at 115 MHz with setup met at
-the slow corner. Clock trees, routing, GDS, the hand-off views beyond the partition's placed
-abstract, and the whole sign-off runs have not been done yet. Figures below come from commit
+the slow corner. The partition has its clock tree, with the SRAM clocks 0.82 to 0.86 ns ahead
+at the slow corner, and a global route without overflow; its detailed routing was started and
+stopped unfinished (runs/05). The top's clock tree, routing at both levels, GDS, the hand-off
+views beyond the partition's placed abstract, and the whole sign-off runs have not been done. Figures below come from commit
 0eb33a0 (placement, runs 03) and the bench and probe on the current commit.
 
 ## Targets and results
@@ -57,6 +59,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The model needs Python 3
 |---|---|
 | `make ci` | the test command: model checks, bench, latency probe, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan and scan check, `signoff run --early` at both levels |
 | `make place-bank`, `make abstract-bank`, `make place-top` | synthesis and placement of each level, the partition's LEF and Liberty views |
+| `make cts-bank`, `make grt-bank`, `make route-bank` | the partition's clock tree, global route and detailed route |
 | `bash tests/run_bench.sh` | the eleven bench runs alone |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -69,7 +72,9 @@ placement with the partition's LEF and Liberty views; floorplan and scan check; 
 
 Open (each with its figure in `signoff/pending`):
 
-- Clock trees with the SRAM clock lead, routing, GDS and the whole `signoff run` at both levels.
+- Detailed routing of the partition (stopped at 3,075 violations in iteration 2), the top's
+  clock tree and routing, GDS and the whole `signoff run` at both levels. The SRAM clock lead
+  does not track between corners (0.84 ns slow, 0.40 ns fast).
 - Flat timing across the hierarchy, scan shift simulation through every chain, static IR drop.
 - Partition coverage: 81.9% of branches with the workload run alone (the limit of 90% applies
   from RTL freeze); unreachable saturation branches in the rotation CORDIC.
