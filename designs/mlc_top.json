@@ -65,7 +65,8 @@
       "+test=ahb_errors +seed=8",
       "+test=second_commit +seed=9",
       "+test=test_mode +seed=10",
-      "+test=projection_limits +seed=11"
+      "+test=projection_limits +seed=11",
+      "+test=test_mode_reset +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,7 +40,7 @@ $(BANK)/synth.v: $(BANK)/synth.stamp
 	$(BANK_ORFS) do-yosys-canonicalize do-yosys
 	cp $(BANK_RESULTS)/1_2_yosys.v $@
 
-$(BANK)/place.stamp: $(BANK)/synth.v $(BANK_SETUP) $(addprefix $(BANK_FLOW)/,floorplan.tcl pdn.tcl scan.tcl) FORCE
+$(BANK)/place.stamp: $(BANK)/synth.v $(BANK_SETUP) $(addprefix $(BANK_FLOW)/,floorplan.tcl pdn.tcl scan.tcl capture.tcl) FORCE
 	$(stamp)
 
 $(BANK)/placed.odb: $(BANK)/place.stamp
@@ -78,12 +78,12 @@ $(BANK)/routed.odb: $(BANK)/route.stamp
 	cp $(BANK_RESULTS)/5_route.odb $@
 
 # The final stage writes the database, netlist and DEF, and streams the GDS with the SRAMs.
-# Between the fill step (no metal fill here) and the final report, eco.tcl repairs what the
-# router's parasitics show: both corners are extracted as sign-off extracts them, and the
-# routed database is patched in place.
+# Between the fill step (no metal fill here) and the final report, eco.tcl repairs, reroutes and
+# checks in rounds on parasitics extracted as sign-off extracts them, and fails on a miss. The
+# antenna rule is read once more on the final database.
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-ECO_INPUTS = flow/eco/eco.tcl flow/handoff/extract.tcl
+ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl
 
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers
@@ -91,17 +91,14 @@ define final_stage
 	rm -rf $(2)/6_* $(1)/eco
 	mkdir -p $(1)/eco
 	$(3) do-6_1_fill do-6_1_fill.sdc
-	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(2)/6_1_fill.odb SPEF=$(1)/eco/$$corner.spef \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff/extract.tcl \
-	    > $(1)/eco/$$corner.extract.log 2>&1 || { tail -20 $(1)/eco/$$corner.extract.log; exit 1; }; \
-	done
-	ODB=$(2)/6_1_fill.odb SPEF_SLOW=$(1)/eco/slow.spef SPEF_FAST=$(1)/eco/fast.spef SDC=$(4) \
-	  SLOW_LIBS="$(5)" FAST_LIBS="$(6)" LAYERS=$(7) REPORTS=$(1)/eco ODB_OUT=$(1)/eco/6_1_fill.odb \
+	ODB=$(2)/6_1_fill.odb SDC=$(4) SLOW_LIBS="$(5)" FAST_LIBS="$(6)" LAYERS=$(7) REPORTS=$(1)/eco \
+	  ODB_OUT=$(1)/eco/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco.tcl \
 	  > $(1)/eco/eco.log 2>&1 || { tail -20 $(1)/eco/eco.log; exit 1; }
 	mv $(1)/eco/6_1_fill.odb $(2)/6_1_fill.odb
 	$(3) do-6_final.sdc do-6_report do-gds
+	ODB=$(2)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/final_check.tcl \
+	  > $(1)/eco/final_check.log 2>&1 || { tail -20 $(1)/eco/final_check.log; exit 1; }
 endef
 
 $(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_FLOW)/mlc_bank_lane.sdc $(ECO_INPUTS) FORCE

@@ -37,6 +37,23 @@ module mlc_bank_lane #(
   output logic [15:0] lane_out_q
 );
 
+  // RESET STAGE
+  // The partition's reset ends in a register of its own: the port asserts it at once and its
+  // release reaches the partition's registers one clock later, through a tree that has the
+  // whole cycle. The path from the top's reset register then ends at this one register. The
+  // stage is itself a scan register, so shift holds every register out of reset.
+  logic reset_stage;
+  logic local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_stage <= 1'b0;
+    else
+      reset_stage <= 1'b1;
+  end
+
+  assign local_rst_n = reset_stage | scan_en;
+
   // PORT REGISTERS
   logic        wr_en_q;
   logic        wr_buf_q;
@@ -56,8 +73,8 @@ module mlc_bank_lane #(
   logic [4:0]  cfg_addr_q;
   logic [15:0] cfg_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       wr_en_q <= 1'b0;
       wr_buf_q <= 1'b0;
       wr_half_q <= 1'b0;
@@ -158,8 +175,8 @@ module mlc_bank_lane #(
   logic [3:0]       capture_clock;
   logic [3:0][63:0] capture_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       capture_enable <= '0;
       capture_select <= '0;
     end else begin
@@ -180,8 +197,8 @@ module mlc_bank_lane #(
 
     logic [63:0] captured;
 
-    always_ff @(posedge capture_clock[index] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge capture_clock[index] or negedge local_rst_n) begin
+      if (!local_rst_n) begin
         captured <= '0;
       end else begin
         captured <= sram_read_data[index];
@@ -201,8 +218,8 @@ module mlc_bank_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       rd_valid <= 1'b0;
       rd_data <= '0;
     end else begin
@@ -216,7 +233,7 @@ module mlc_bank_lane #(
   // LANE
   mlc_lane #(.M(M)) u_lane (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (local_rst_n),
     .scan_en   (scan_en),
     .hold      (lane_hold_q),
     .pair      (lane_pair_q),

@@ -354,7 +354,7 @@ module mlc_lane #(
   logic        p_clk;
   logic        y_clk;
   logic        z_clk;
-  logic [15:0] x_taken [16];         // xs[0]
+  (* keep *) logic [15:0][15:0] x_taken;  // xs[0]: packed and kept, so that synthesis names its registers after it
   logic [15:0] x_store [1:2][16];    // xs[1..2]
   logic [17:0] p_store1 [6];         // ps[1]
   logic [17:0] p_store2 [6];         // ps[2]

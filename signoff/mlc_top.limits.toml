@@ -66,3 +66,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 12000000                 # four partition outlines, 40 um channels and the spine, set at RTL freeze

@@ -19,6 +19,7 @@ runs=(
   "+test=second_commit +seed=9"
   "+test=test_mode +seed=10"
   "+test=projection_limits +seed=11"
+  "+test=test_mode_reset +seed=12"
 )
 
 # BUILD

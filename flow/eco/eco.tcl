@@ -1,5 +1,13 @@
+# ECO: THE CLOSING STAGE
+# Works on the routed database in rounds. Each round repairs, legalizes the changed cells,
+# reroutes their nets incrementally, extracts both corners as sign-off extracts them (the kit's
+# rules, capacitance 12% up at slow and 12% down at fast), and checks setup, hold, slew,
+# capacitance, fanout, clock-pin slew, antennas and routing violations. The stage writes the
+# database after the last round and fails when a check still misses, so that its last report is
+# what sign-off reads.
+set max_rounds 3
+
 # TIMING SETUP
-# Both corners are timed on the routed level's extracted parasitics, as in sign-off.
 define_corners slow fast
 foreach library $::env(SLOW_LIBS) {
   read_liberty -corner slow $library
@@ -8,148 +16,211 @@ foreach library $::env(FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(ODB)
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    puts [format "%s, corner %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
+# SRAM OUTPUTS
+# Sign-off holds each SRAM's A_DOUT to 64 fF, which the kit's SRAM Liberty does not state.
+set sram_outputs [get_pins -quiet -hierarchical */A_DOUT*]
+if {[llength $sram_outputs]} {
+  set_max_capacitance 0.064 $sram_outputs
 }
-report_slack "before the ECO"
 
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-source $::env(LAYERS)
-global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set clock_pin_limit 0.180       ;# slow corner; the kit's 150 ps at typical read 0.158 there
+# Design repair on a routed database sizes rerouted nets on global-route estimates, which read
+# long nets low (run 07: a repeater left at 446.8 fF against 300). Nets longer than 800 um are
+# split whatever the estimate; the top's placement gives the reason for the length.
+set max_wire_length 800
 
-# PORT BUFFERS
-# Scan ports were stitched after the placement buffered the ports, so some meet a scan flop
-# directly. Each port whose net reaches anything but buffers and diodes gets its own buffer.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
-  set iterms [$net getITerms]
-  set buffered 1
-  foreach iterm $iterms {
-    if {![regexp {^sg13g2_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 0
+# THE CHECK
+# Extracts both corners, reads them into timing, and counts every miss. Returns the count.
+proc check_round {label} {
+  global rules clock_pin_limit
+  foreach corner {slow fast} factor {1.12 0.88} {
+    extract_parasitics -ext_model_file $rules
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(REPORTS)/$corner.spef
+    read_spef -corner $corner $::env(REPORTS)/$corner.spef
+  }
+  set misses {}
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "%s, corner %s: setup WNS %.3f TNS %.3f ns, hold WNS %.3f TNS %.3f ns" $label $corner \
+      $setup [sta::total_negative_slack -corner $corner -max] \
+      $hold [sta::total_negative_slack -corner $corner -min]]
+    if {$setup < 0} { lappend misses "setup $corner" }
+    if {$hold < 0} { lappend misses "hold $corner" }
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set clock_pins 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $clock_pin_limit} {
+      incr clock_pins
+      puts "  clock pin over $clock_pin_limit ns: [get_full_name $pin] [format %.3f [get_property $pin slew_max]] ns"
     }
   }
-  if {$buffered} continue
-  # The port keeps its net, whose name the netlist writer gives the port: the cells move to a
-  # new net behind the buffer.
-  set name [regsub -all {[\[\]]} [$bterm getName] _]
-  set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
-  set inner_net [odb::dbNet_create $block port_net_$name]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $inner_net
+  set antennas [check_antennas]
+  set drc 0
+  if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
+    set f [open $::env(REPORTS)/eco_drc.rpt]
+    set drc [regexp -all -line {^\s*violation type:} [read $f]]
+    close $f
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $inner_net
-  } else {
-    [$inst findITerm A] connect $inner_net
-    [$inst findITerm X] connect $net
+  puts "$label: slew $slew, capacitance $cap, fanout $fanout, clock pins $clock_pins, antenna nets $antennas, routing violations $drc"
+  foreach {name count} [list slew $slew capacitance $cap fanout $fanout "clock pins" $clock_pins antennas $antennas routing $drc] {
+    if {$count > 0} { lappend misses "$name $count" }
   }
-  set box [$bterm getBBox]
-  $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$buffer_master getWidth])}] [$box yMin]
-  $inst setPlacementStatus PLACED
-  incr port_buffers
+  if {[llength $::sram_outputs]} {
+    report_check_types -max_capacitance -violators
+  }
+  puts "$label: [expr {[llength $misses] ? "misses: [join $misses {, }]" : "no misses"}]"
+  return [llength $misses]
 }
-puts "port buffers added: $port_buffers"
 
-# CLOCK PINS
-# A register left on a long upper-level branch of the tree can exceed the clock-pin slew limit
-# (150 ps at the typical corner). At the slow corner that pin read 0.206 ns for 0.158 ns at the
-# typical one, so a slow-corner slew above 0.180 ns gets a buffer beside the register.
-set clock_buffer_master sg13g2_buf_4
-set clock_buffers 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= 0.180} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set location [$inst getLocation]
-  incr clock_buffers
-  insert_buffer -buffer_cell $clock_buffer_master -load_pins [list $pin] \
-    -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name clock_pin_buffer_$clock_buffers -net_name clock_pin_net_$clock_buffers
-  puts "clock pin buffer: [get_full_name $pin] slow slew [format %.3f $slew] ns"
-}
-puts "clock pin buffers added: $clock_buffers"
+set misses [check_round "routed, before the ECO"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+remove_fillers
 
-# REPAIR
-# Slew, capacitance and fanout on the extracted wires first. Then hold, with the margin that flat
-# timing takes from a partition, and setup. Timing repair resizes loads, and the routed wires
-# come out longer than their estimates, so a second design repair follows with margins
-# (sign-off found SRAM outputs 16% over their capacitance limit and 3% slew misses after a
-# single repair without margins).
-repair_design -slew_margin 10 -cap_margin 20
-repair_timing -hold -hold_margin 0.05 -skip_last_gasp
-repair_timing -setup -setup_margin 0.03 -skip_last_gasp
-repair_design -slew_margin 10 -cap_margin 20
-report_slack "after repair"
+for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  source $::env(LAYERS)
+  global_route -start_incremental
 
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  if {$round == 1} {
+    # PORT BUFFERS
+    # Scan ports were stitched after the placement buffered the ports, so some meet a scan flop
+    # directly. Each port whose net reaches anything but buffers and diodes gets its own buffer.
+    # The port keeps its net, whose name the netlist writer gives the port: the cells move to a
+    # new net behind the buffer.
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+      set iterms [$net getITerms]
+      set buffered 1
+      foreach iterm $iterms {
+        if {![regexp {^sg13g2_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+          set buffered 0
+        }
+      }
+      if {$buffered} continue
+      set name [regsub -all {[\[\]]} [$bterm getName] _]
+      set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
+      set inner_net [odb::dbNet_create $block port_net_$name]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $inner_net
+      } else {
+        [$inst findITerm A] connect $inner_net
+        [$inst findITerm X] connect $net
+      }
+      set box [$bterm getBBox]
+      $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$buffer_master getWidth])}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      incr port_buffers
+    }
+    puts "round 1: port buffers added: $port_buffers"
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "cells added or resized: [llength $changed]"
 
-# REROUTE
-# Every net on a new, resized or moved cell loses its wires and is routed again from the
-# incremental guides.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  # CLOCK PINS
+  # The tree is built to meet the clock-pin slew. Should a routed sink still read over the limit,
+  # its driving tree buffer is upsized here, ahead of hold repair, so that no buffer joins the
+  # tree and hold is repaired on the arrivals that stay.
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $clock_pin_limit} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> strength] && $strength < 16} {
+        replace_cell [get_cells [$driver getName]] sg13g2_buf_[expr {$strength < 8 ? 8 : 16}]
+        puts "round $round: clock buffer [$driver getName] upsized for [get_full_name $pin]"
+      }
+    }
   }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
 
-# ANTENNAS
-# Rerouted nets can break the antenna rule again.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  # REPAIR
+  # Slew, capacitance and fanout first, then hold and setup, then slew and capacitance again,
+  # since timing repair resizes loads. The hold margin of 0.07 ns covers the 0.060 ns by which
+  # run 07's reroute moved hold after its repair, and the 0.011 ns by which flat timing read a
+  # partition's hold worse than the partition alone.
+  repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 20
+  repair_timing -hold -hold_margin 0.07 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+  repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 20
+
+  # Only new and resized cells move in legalization.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # REROUTE
+  # Every net on a new, resized or moved cell loses its wires and is routed again from the
+  # incremental guides.
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "round $round: cells added or resized [llength $changed], nets rerouted [dict size $touched]"
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
+
+  # ANTENNAS
+  # Rerouted nets can break the antenna rule again: repair on the routing just made.
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas
+    detailed_placement
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
+  }
+
+  set misses [check_round "after round $round"]
 }
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
 write_db $::env(ODB_OUT)
+
+if {$misses > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts "ECO: $misses checks still miss after [expr {$round - 1}] rounds"
+  exit 1
+}
+puts "ECO: every check met after [expr {$round - 1}] rounds"

@@ -1,9 +1,10 @@
 # TREE SETTINGS
 # The stage reads these after this hook. The Liberty fanout limit of 8 binds the tree too, so
-# leaf clusters stay at 8 sinks. The trunk is buffered every 200 um, because at 100 um the run
+# leaf clusters stay at 8 sinks, within 50 um (60 um left one register at 0.203 ns of clock slew at the
+# slow corner in run 07). The trunk is buffered every 200 um, because at 100 um the run
 # from the east clock pin across the partition added 0.6 ns of insertion delay.
 set ::env(CTS_CLUSTER_SIZE) 8
-set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_CLUSTER_DIAMETER) 50
 set ::env(CTS_BUF_DISTANCE) 200
 
 # SRAM CLOCK PINS

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] capture.tcl]
+
 # RTL TIE-OFFS
 # The RTL ties scan_out low until the chains exist, so those tie cells go before stitching.
 set block [ord::get_db_block]

@@ -74,3 +74,54 @@ dict for {column_x pins} $columns {
 }
 global_connect
 puts "SRAM clock branch: $::sram_clock_buffers buffers of $::sram_clock_cell from $::sram_clock_root"
+
+# CLOCK-PIN SLEW
+# The kit's clock-pin slew limit is 150 ps at the typical corner, which was 0.180 ns at the slow
+# corner on the routed wires of run 07. The tree is finished here, ahead of timing and hold
+# repair, so that repair sees the final clock arrivals: every clock net whose sinks read over
+# 0.150 ns at the slow corner on placement parasitics gets its driving buffer upsized (to
+# sg13g2_buf_16 at most), and a sink whose driver is already the strongest, or is a clock gate,
+# gets a buffer of its own beside it. The margin of 30 ps covers the routed wires' longer load.
+estimate_parasitics -placement
+set clock_pin_limit 0.150
+set upsized 0
+set sink_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $clock_pin_limit} {
+      lappend over $pin
+    }
+  }
+  puts "clock-pin slew round $round: [llength $over] sinks over $clock_pin_limit ns at the slow corner"
+  if {![llength $over]} break
+  set drivers {}
+  foreach pin $over {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend drivers [[$iterm getInst] getName] $pin
+      }
+    }
+  }
+  dict for {name pins} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 16} {
+      set next [expr {$strength < 8 ? 8 : 16}]
+      replace_cell [get_cells $name] sg13g2_buf_$next
+      incr upsized
+      continue
+    }
+    foreach pin $pins {
+      set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set location [$sink getLocation]
+      incr sink_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name clock_sink_buffer_$sink_buffers -net_name clock_sink_net_$sink_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "clock-pin slew: $upsized tree buffers upsized, $sink_buffers sink buffers added"

@@ -35,5 +35,16 @@ proc move_off_partitions {} {
 }
 
 move_off_partitions
+
+# REPEATERS ON LONG NETS
+# The spine and channel nets run up to 2 mm. The kit's limits are 300 fF and 2.507 ns at the
+# slow corner; with 20% margin a driver may see 240 fF. The flow's wire estimate is 0.173 fF/um,
+# and a routed net came out about a third longer than its estimate once extracted at the slow
+# corner (run 07: a repeater left with 446.8 fF), so about 0.23 fF/um: 240 fF is some 1,000 um.
+# Every net is split at 800 um here, from placement on, rather than left to the closing ECO.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
+
 source [file join [file dirname [info script]] .. lib place_repair.tcl]
 move_off_partitions

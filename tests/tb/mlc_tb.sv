@@ -1454,6 +1454,22 @@ module mlc_tb;
     wait_idle(4 * GROUP_SAMPLES);
   endtask
 
+  // TEST MODE, TWO-CYCLE RESET
+  // With test_mode high a core reset of two clock cycles in mid-group, from the pin straight to
+  // every register: the group in flight is lost and the next one comes out whole.
+  task automatic test_test_mode_reset();
+    int job;
+    int cut;
+    test_mode = 1'b1;
+    bring_up(2);
+    job = queue_job(1, 1 << 2);
+    cut = queue_job(2, 0, .good(1'b0));
+    wait_east_sample(0, 1000, 3 * GROUP_SAMPLES);
+    pulse_core_reset(2);
+    job = queue_job(3, 1 << 2);
+    wait_idle(4 * GROUP_SAMPLES);
+  endtask
+
   // PROJECTION LIMITS
   // c4 drives both 18-bit limits of every projection in every lane on g6, and the residual
   // of pulse 7 carries each limit to the east port.
@@ -1491,6 +1507,7 @@ module mlc_tb;
       "ahb_errors": test_ahb_errors();
       "second_commit": test_second_commit();
       "test_mode": test_test_mode();
+      "test_mode_reset": test_test_mode_reset();
       "projection_limits": test_projection_limits();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
