@@ -4,9 +4,11 @@
 SIGNOFF_CORES ?= 4
 
 # CONTINUOUS INTEGRATION
-# The function checks and the partition's flow share the machine, so they run side by side.
+# Every check runs side by side with the others, the partition's placement on 6 threads and
+# each sign-off run on 4, which fills a machine of 15 cores.
 ci:
-	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
+	$(MAKE) --no-print-directory -j6 -O NUM_CORES=6 SIGNOFF_CORES=4 \
+	  model bench probe signoff-function-top signoff-function-bank floorplan-bank early-bank early-top
 	@echo "ci: every check passed"
 
 ci-function: model bench probe signoff-function-top signoff-function-bank
@@ -45,7 +47,7 @@ early-top: build/mlc_top/synth.v
 # each level, partition first because the top's levels check reads its run, then the project's
 # own checks on the final layouts. Every part runs, and the target fails if any of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
-.PHONY: flat-timing ir-drop floorplan-top
+.PHONY: flat-timing ir-drop floorplan-top sram-loads
 
 signoff: handoff
 	@status=0; \
@@ -61,7 +63,7 @@ signoff-bank: handoff
 signoff-top: handoff
 	signoff run signoff/mlc_top.toml -j $(SIGNOFF_CORES)
 
-own-checks: probe four-state scan-shift flat-timing ir-drop clock-report floorplan-top
+own-checks: probe four-state scan-shift flat-timing ir-drop clock-report sram-loads floorplan-top
 
 four-state:
 	bash scripts/four_state.sh
@@ -83,18 +85,26 @@ clock-report: $(BANK_SPEF)
 	  grep -E "^(clock|u_sram)" $(BANK)/clock_$$corner.log || exit 1; \
 	done
 
+SRAM_TYP_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+sram-loads: $(BANK_SPEF)
+	CORNER=slow LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
+	  ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK)/abstract/mlc_bank_lane_slow.spef \
+	  openroad -no_init -no_splash -exit scripts/sram_loads.tcl > $(BANK)/sram_loads_slow.log 2>&1 \
+	  || { tail -20 $(BANK)/sram_loads_slow.log; exit 1; }
+	CORNER=typ LIBS="$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)" \
+	  ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK)/abstract/mlc_bank_lane_typ.spef \
+	  openroad -no_init -no_splash -exit scripts/sram_loads.tcl > $(BANK)/sram_loads_typ.log 2>&1 \
+	  || { tail -20 $(BANK)/sram_loads_typ.log; exit 1; }
+	grep -h -E "^(SRAM|u_sram|corner)" $(BANK)/sram_loads_slow.log $(BANK)/sram_loads_typ.log
+
 floorplan-top: $(TOP_RESULTS)/6_final.gds
 	LEVEL=mlc_top ODB=$(TOP_RESULTS)/6_final.odb SETUP=flow/mlc_top/setup.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # PICTURES
-# The layout pictures in runs/ are drawn from the final DEF of each level with its LEF views,
-# named by absolute paths, since KLayout reads them from the DEF's folder.
+# The layout pictures in runs/ are drawn from each level's final GDS, the top's with the
+# partitions and their SRAMs merged in.
 .PHONY: pictures
-TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 pictures: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BANK_RESULTS)/6_final.def \
-	  -rd lefs="$(TECH_LEF) $(SRAM_LEF)" -rd png=runs/mlc_bank_lane_routed.png
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
-	  -rd lefs="$(TECH_LEF) $(abspath $(BANK)/abstract/mlc_bank_lane.lef)" -rd png=runs/mlc_top_routed.png
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(BANK_RESULTS)/6_final.gds -rd png=runs/mlc_bank_lane_routed.png
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(TOP_RESULTS)/6_final.gds -rd png=runs/mlc_top_routed.png

@@ -740,8 +740,14 @@ Resets
 ``rst_n`` is the core reset and ``hresetn`` the AHB reset, both active low and
 asserted asynchronously. ``rst_n`` is released through the two-flop
 ``mlc_reset_sync`` at the top and then through one pipeline register to the
-four partitions' ``rst_n``, so the partitions leave reset one cycle after the
-top's core logic. ``hresetn`` is used directly as the asynchronous reset of
+four partitions' ``rst_n``. Each partition ends the distribution in a register
+stage of its own (``reset_stage``), which ``rst_n`` clears at once and which
+releases the partition's registers one clock later through a tree that has the
+whole cycle. The partitions therefore leave reset two cycles after the top's
+core logic, and the path across the boundary ends at one register in each
+partition. The first flat timing (run record 07) read only 3 ps of setup
+margin on the release when it fanned out to about 6,900 reset pins in one
+cycle. ``hresetn`` is used directly as the asynchronous reset of
 every ``hclk`` flop, because AHB-Lite already releases it in step with ``hclk``
 and a master may start a transfer in the first cycle after it. Its release is
 timed as a recovery and removal check from the 7.2 ns AHB budget.
@@ -792,7 +798,10 @@ both levels, where ``scan_in`` is not read and ``scan_out`` is tied to 0.
 Each chain holds one clock domain, and no chain ends on a synchronizer's first
 stage. In ``test_mode`` the reset synchronizer and the reset pipeline are
 bypassed (the ``rst_n`` port drives the core flops directly) and ``scan_en`` opens the
-clock gates. The SRAMs' BIST pins are tied to 0, ``A_DLY`` is tied high and
+clock gates. In each partition ``rst_n`` clears ``reset_stage`` directly, and the
+partition's registers follow one clock after the pin rises. ``reset_stage`` is
+itself a scan register, so ``scan_en`` also holds the partition's reset off
+during shift. The SRAMs' BIST pins are tied to 0, ``A_DLY`` is tied high and
 ``A_BM`` to all ones. ``A_MEN`` is driven on every access, ``A_WEN`` on a write
 and ``A_REN`` on a read.
 

@@ -1,33 +1,49 @@
-# Draws a placed or routed DEF with its LEF views into a small PNG for the run records.
+# Draws a placed or routed DEF with its LEF views, or a GDS, into a small PNG for the run records.
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd lefs="a.lef b.lef" -rd png=X.png [-rd width=800]
+#        klayout -zz -r scripts/layout_picture.py -rd gds_file=X.gds -rd png=X.png [-rd width=800]
 import klayout.db as db
 import klayout.lay as lay
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.produce_cell_outlines = True
-
 view = lay.LayoutView()
 layout = db.Layout()
-layout.read(def_file, options)
-index = view.show_layout(layout, False)
+gds = globals().get("gds_file")
+if gds:
+    layout.read(gds)
+else:
+    options = db.LoadLayoutOptions()
+    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.lef_files = lefs.split()
+    options.lefdef_config.produce_cell_outlines = True
+    layout.read(def_file, options)
+view.show_layout(layout, False)
 view.max_hier()
 view.zoom_fit()
 
-# Cells as outlines, macros filled, metal faint, so the floorplan reads at a glance.
+# LAYERS
+# From a DEF: cells as outlines, macros filled, metal faint. From a GDS, where every cell is
+# drawn in full: active area (the placed cells and the SRAM arrays), Metal5 and TopMetal1 alone,
+# so that the partitions' contents, the SRAMs and the grid read at 800 pixels.
+gds_layers = {(1, 0): 0x30A050, (67, 0): 0x4060C0, (126, 0): 0xC08030}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
     info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
-    name = info.name if info is not None else ""
     properties.dither_pattern = 1
     properties.transparent = True
-    if "OUTLINE" in name.upper() or "PR_BOUNDARY" in name.upper():
-        properties.fill_color = 0x4060A0
-        properties.frame_color = 0x203050
-        properties.dither_pattern = 0
+    if gds:
+        key = (info.layer, info.datatype) if info is not None else None
+        properties.visible = key in gds_layers
+        if key in gds_layers:
+            properties.fill_color = gds_layers[key]
+            properties.frame_color = gds_layers[key]
+            properties.dither_pattern = 0 if key == (1, 0) else 1
+    else:
+        name = info.name if info is not None else ""
+        if "OUTLINE" in name.upper() or "PR_BOUNDARY" in name.upper():
+            properties.fill_color = 0x4060A0
+            properties.frame_color = 0x203050
+            properties.dither_pattern = 0
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
