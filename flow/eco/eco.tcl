@@ -58,6 +58,10 @@ proc check_round {label} {
     if {$setup < 0} { lappend misses "setup $corner" }
     if {$hold < 0} { lappend misses "hold $corner" }
   }
+  # The fanout count crashes in a session whose check has not been reported once (CheckFanouts).
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [sta::redirect_string_end]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
@@ -79,15 +83,14 @@ proc check_round {label} {
   foreach {name count} [list slew $slew capacitance $cap fanout $fanout "clock pins" $clock_pins antennas $antennas routing $drc] {
     if {$count > 0} { lappend misses "$name $count" }
   }
-  if {[llength $::sram_outputs]} {
-    report_check_types -max_capacitance -violators
+  if {$slew + $cap + $fanout > 0} {
+    puts $electrical
   }
   puts "$label: [expr {[llength $misses] ? "misses: [join $misses {, }]" : "no misses"}]"
   return [llength $misses]
 }
 
 set misses [check_round "routed, before the ECO"]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 
 for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr round} {
@@ -219,7 +222,6 @@ check_placement
 write_db $::env(ODB_OUT)
 
 if {$misses > 0} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
   puts "ECO: $misses checks still miss after [expr {$round - 1}] rounds"
   exit 1
 }
