@@ -83,7 +83,7 @@ $(BANK)/routed.odb: $(BANK)/route.stamp
 # antenna rule is read once more on the final database.
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl
+ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/handoff/extract.tcl
 
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers
@@ -92,7 +92,7 @@ define final_stage
 	mkdir -p $(1)/eco
 	$(3) do-6_1_fill do-6_1_fill.sdc
 	ODB=$(2)/6_1_fill.odb SDC=$(4) SLOW_LIBS="$(5)" FAST_LIBS="$(6)" LAYERS=$(7) REPORTS=$(1)/eco \
-	  ODB_OUT=$(1)/eco/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) \
+	  ODB_OUT=$(1)/eco/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco.tcl \
 	  > $(1)/eco/eco.log 2>&1 || { tail -20 $(1)/eco/eco.log; exit 1; }
 	mv $(1)/eco/6_1_fill.odb $(2)/6_1_fill.odb

@@ -285,7 +285,7 @@ proc timing {} {
 
   set stream [open $::scratch/stages_$corner.tcl w]
   puts $stream [list dict set ::corners $corner $stages]
-  puts $stream [list dict set ::corners $corner development $development]
+  puts $stream [list dict set ::development $corner $development]
   close $stream
   puts "[dict size $stages] stages at $corner_name, $side paths, written to $::scratch/stages_$corner.tcl"
   return 0
@@ -326,22 +326,49 @@ proc wire_length {name development} {
   if {$wire eq "NULL"} {
     error "net $name has no routed wire in [$block getName]'s layout"
   }
-  return [expr {double([$wire getLength]) / $microns}]
+
+  # dbWire getLength returns a bare uint64_t pointer in Tcl, so the wire's paths are summed
+  # here, point to point, as getLength does.
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set step [odb::new_dbWirePathShape]
+  $paths begin $wire
+  set length 0
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $step]} {
+      set point [$step cget -point]
+      incr length [expr {abs([$point getX] - $x) + abs([$point getY] - $y)}]
+      set x [$point getX]
+      set y [$point getY]
+    }
+  }
+  odb::delete_dbWirePathShape $step
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return [expr {double($length) / $microns}]
 }
 
 proc report {} {
   # INPUTS
   set scratch [setting OUT $::root/build/own_checks/bank_paths]
   set ::corners {}
+  set ::development {}
   foreach corner {slow fast} {
     source [need_file $scratch/stages_$corner.tcl "$corner stage data"]
   }
-  set development [dict get $::corners slow development]
+  set development [dict get $::development slow]
+  if {[dict get $::development fast] != $development} {
+    error "the slow and fast stage data come from different modes"
+  }
   set ::top_block [open_layout [setting TOP_ODB ""]]
   set ::partition_block [open_layout [setting PARTITION_ODB ""]]
   set slow [dict get $::corners slow]
   set fast [dict get $::corners fast]
-  set length_kind [expr {$development ? "half-perimeter of pins, placement" : "routed"}]
+  set basis [expr {$development ? "wire um as half-perimeter of the pins at placement, ideal clocks, NOT SIGN-OFF" \
+    : "routed wire um, propagated clocks"}]
 
   # TABLES
   set counts {}
@@ -351,8 +378,8 @@ proc report {} {
       set worst {}
       foreach chain {read write} {
         puts ""
-        puts [format "%s u_bank_lane%d/u_sram%d: setup at slow, hold at fast, wire um %s%s" [string toupper $chain] \
-          $position $bank $length_kind [expr {$development ? ", NOT SIGN-OFF" : ""}]]
+        puts [format "%s u_bank_lane%d/u_sram%d: setup at slow, hold at fast, %s" [string toupper $chain] \
+          $position $bank $basis]
         puts [format "%-5s %-22s %-52s %-52s %5s %-40s %8s %8s %8s %8s" \
           stage step launch capture cells "main cells (ns)" wire_um delay setup hold]
         set row 1

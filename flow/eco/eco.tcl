@@ -1,7 +1,7 @@
 # ECO: THE CLOSING STAGE
-# Works on the routed database in rounds. Each round repairs, legalizes the changed cells,
-# reroutes their nets incrementally, extracts both corners as sign-off extracts them (the kit's
-# rules, capacitance 12% up at slow and 12% down at fast), and checks setup, hold, slew,
+# Works on the routed database in rounds. Each round repairs on the incremental global routes,
+# legalizes the changed cells, reroutes their nets incrementally, extracts both corners as
+# sign-off extracts them (flow/handoff/extract.tcl), and checks setup, hold, slew,
 # capacitance, fanout, clock-pin slew, antennas and routing violations. The stage writes the
 # database after the last round and fails when a check still misses, so that its last report is
 # what sign-off reads.
@@ -31,7 +31,6 @@ if {[llength $sram_outputs]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set clock_pin_limit 0.180       ;# slow corner; the kit's 150 ps at typical read 0.158 there
 # Design repair on a routed database sizes rerouted nets on global-route estimates, which read
 # long nets low (run 07: a repeater left at 446.8 fF against 300). Nets longer than 800 um are
@@ -40,12 +39,15 @@ set max_wire_length 800
 
 # THE CHECK
 # Extracts both corners, reads them into timing, and counts every miss. Returns the count.
+# Extraction runs in sessions of its own on a copy of the database, because it reorders the
+# wires of the nets that it reads, and detailed routing then stops on them (DRT-1010).
 proc check_round {label} {
-  global rules clock_pin_limit
-  foreach corner {slow fast} factor {1.12 0.88} {
-    extract_parasitics -ext_model_file $rules
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(REPORTS)/$corner.spef
+  global clock_pin_limit
+  write_db $::env(REPORTS)/check.odb
+  foreach corner {slow fast} {
+    exec env CORNER=$corner ODB=$::env(REPORTS)/check.odb SPEF=$::env(REPORTS)/$corner.spef \
+      openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/handoff/extract.tcl \
+      > $::env(REPORTS)/extract_$corner.log 2>@1
     read_spef -corner $corner $::env(REPORTS)/$corner.spef
   }
   set misses {}
@@ -93,53 +95,90 @@ proc check_round {label} {
 set misses [check_round "routed, before the ECO"]
 remove_fillers
 
+# PORT BUFFERS
+# Scan ports were stitched after the placement buffered the ports, so some meet a scan flop
+# directly. Each port whose net reaches anything but buffers, delay cells and diodes gets its
+# own buffer. The port keeps its net, whose name the netlist writer gives the port: the cells
+# move to a new net behind the buffer. The new nets are routed here, ahead of the rounds: made
+# inside a round, they leave the repair's estimate inconsistent (EST-0104).
+source $::env(LAYERS)
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $bterm
+      break
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffers {}
+if {[llength $unbuffered]} {
+  global_route -start_incremental
+}
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set inner_net [odb::dbNet_create $block port_net_$name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner_net
+  } else {
+    [$inst findITerm A] connect $inner_net
+    [$inst findITerm X] connect $net
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$buffer_master getWidth])}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  lappend port_buffers $inst
+}
+puts "port buffers added: [llength $port_buffers]"
+if {[llength $port_buffers]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $port_buffers} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $port_buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
+}
+
 for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  source $::env(LAYERS)
-  global_route -start_incremental
 
-  if {$round == 1} {
-    # PORT BUFFERS
-    # Scan ports were stitched after the placement buffered the ports, so some meet a scan flop
-    # directly. Each port whose net reaches anything but buffers and diodes gets its own buffer.
-    # The port keeps its net, whose name the netlist writer gives the port: the cells move to a
-    # new net behind the buffer.
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-    set port_buffers 0
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
-      set iterms [$net getITerms]
-      set buffered 1
-      foreach iterm $iterms {
-        if {![regexp {^sg13g2_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
-          set buffered 0
-        }
-      }
-      if {$buffered} continue
-      set name [regsub -all {[\[\]]} [$bterm getName] _]
-      set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
-      set inner_net [odb::dbNet_create $block port_net_$name]
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner_net
-      }
-      if {[$bterm getIoType] eq "INPUT"} {
-        [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $inner_net
-      } else {
-        [$inst findITerm A] connect $inner_net
-        [$inst findITerm X] connect $net
-      }
-      set box [$bterm getBBox]
-      $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$buffer_master getWidth])}] [$box yMin]
-      $inst setPlacementStatus PLACED
-      incr port_buffers
-    }
-    puts "round 1: port buffers added: $port_buffers"
+  # Repair times on the extracted parasitics of the last check, and estimates from placement
+  # only the nets that it changes. Without an estimate it falls back to wire load models
+  # (EST-0027), as the first ECO did, and on global routes it stops after an incremental route
+  # (RSZ-0074). The SPEF is read after the estimate, which it then overrides on every net.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS)/$corner.spef
   }
 
   # CLOCK PINS
