@@ -3,7 +3,7 @@
 # final database and that corner's SPEF) against the SRAM Liberty's limit of 64 fF, with the
 # margin of each SRAM's worst pin. Fails if a load can't be read or a pin is over the limit.
 # Inputs: CORNER (slow, typ or fast), ODB, SPEF, LIBS (the corner's Liberty files).
-set limit_ff 64.0
+set limit_ff [expr {[info exists ::env(LIMIT_FF)] ? $::env(LIMIT_FF) : 64.0}]   ;# LIMIT_FF only to see the check fail
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -18,7 +18,7 @@ set_cmd_units -capacitance fF
 set loads {}
 foreach pin $pins {
   sta::redirect_string_begin
-  report_net -digits 2 [get_nets -of_objects $pin]
+  report_net -digits 2 [regsub -all {([][])} [get_full_name [get_nets -of_objects $pin]] {\\\1}]
   set report [sta::redirect_string_end]
   if {![regexp {Total capacitance:\s+([0-9.]+)} $report -> load]} {
     puts "no load read for [get_full_name $pin]"

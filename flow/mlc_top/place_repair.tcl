@@ -46,5 +46,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
 
-source [file join [file dirname [info script]] .. lib place_repair.tcl]
+# PLACEMENT TIMING REPAIR
+# As in the partition, setup is repaired once ahead of legalization. The partitions count as
+# placed area and take 88% of the die, so the utilization bound stands at 95%, not 80%.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 95 -skip_last_gasp
+report_worst_slack -max -digits 3
+report_tns -digits 3
 move_off_partitions
