@@ -54,6 +54,13 @@ module mlc_bank_lane #(
 
   assign local_rst_n = reset_stage | scan_en;
 
+  // The clock gates also open while the partition is in reset. A register behind a gate that
+  // does not open then would clear only on a falling edge of the reset, which a simulation that
+  // starts with the reset already low never sees (gate-level runs from random starts).
+  logic gates_open;
+
+  assign gates_open = scan_en | !reset_stage;
+
   // PORT REGISTERS
   logic        wr_en_q;
   logic        wr_buf_q;
@@ -191,7 +198,7 @@ module mlc_bank_lane #(
     mlc_clock_gate u_gate (
       .clk       (clk),
       .enable    (capture_enable[index]),
-      .scan_en   (scan_en),
+      .scan_en   (gates_open),
       .gated_clk (capture_clock[index])
     );
 
@@ -234,7 +241,7 @@ module mlc_bank_lane #(
   mlc_lane #(.M(M)) u_lane (
     .clk       (clk),
     .rst_n     (local_rst_n),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .hold      (lane_hold_q),
     .pair      (lane_pair_q),
     .in_valid  (lane_in_valid_q),
