@@ -2,6 +2,7 @@
 .PHONY: early-bank early-top floorplan-bank
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS ?=                 # --record writes the figures to runs/signoff.csv, --release applies the release bars
 
 # CONTINUOUS INTEGRATION
 # Every check runs side by side with the others, the partition's placement on 6 threads and
@@ -47,7 +48,7 @@ early-top: build/mlc_top/synth.v
 # each level, partition first because the top's levels check reads its run, then the project's
 # own checks on the final layouts. Every part runs, and the target fails if any of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
-.PHONY: flat-timing ir-drop floorplan-top sram-loads
+.PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths
 
 signoff: handoff
 	@status=0; \
@@ -58,12 +59,12 @@ signoff: handoff
 	exit $$status
 
 signoff-bank: handoff
-	signoff run signoff/mlc_bank_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mlc_bank_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: handoff
-	signoff run signoff/mlc_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mlc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-own-checks: probe four-state scan-shift flat-timing ir-drop clock-report sram-loads floorplan-top
+own-checks: probe four-state scan-shift flat-timing bank-paths ir-drop clock-report sram-loads floorplan-top
 
 four-state:
 	bash scripts/four_state.sh
@@ -73,6 +74,9 @@ scan-shift: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+bank-paths: $(BANK_SPEF) $(TOP_SPEF)
+	bash scripts/bank_paths.sh
 
 ir-drop: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	bash scripts/ir_drop.sh all

@@ -337,6 +337,15 @@ stage stores hold about 4,500 bits a lane (the filtered-sample store alone
 2,288) and M changes only the MAC count. The outline grows in height to match
 (see Floorplan).
 
+The planned size is therefore 33,465 cells a partition at M = 6, as synthesized
+in run record 07 (the estimate was 17,000), and about 15,300 cells at the
+top (the estimate was 15,000). The limits hold the partition to 34,000 cells
+and its outline to 2,640,000 um2, the top to 12,000,000 um2. With the taller
+partition the die is 3,672.96 x 3,258.36 um against the first estimate of
+3,540 x 2,460 um (see Floorplan). The closing run (run record 08) synthesizes
+33,294 partition cells, since the packed ``x_taken`` store is no longer a
+memory for synthesis.
+
 The workload run reports ``group_cycles``, the cycles from a group's ``w_last``
 to its ``e_last``, against the limit of 8,192. A group that follows a
 configuration load also carries the drain and the load (see Registers and
@@ -729,9 +738,54 @@ the edge together. Every partition port is registered at the port edge, so one
 set of port budgets holds in all four positions.
 
 Inside the partition the SRAM clocks are taken from an earlier point of the
-tree, about 0.9 ns ahead of the registers at the slow corner (see Margins).
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``mlc_clock_gate``, and
-``scan_en`` opens them. The stage stores are the main gated group.
+tree, ahead of the registers (see Margins). Clock gates are ``sg13g2_slgcp_1``
+cells behind ``mlc_clock_gate``, and ``scan_en`` opens them. In the partition
+they also open while the partition is in reset, so that every register behind
+a gate sees a clock edge during the reset. The stage stores are the main gated
+group.
+
+The partition's tree is built for its registers alone. Leaf clusters hold at
+most 8 sinks (the kit's fanout limit) within 50 um, and the trunk from the east
+``clk`` pin is buffered every 200 um. The SRAM clock pins leave the net while
+the tree is built and then get their own branch from the pin, 16
+``sg13g2_buf_16`` on runs of up to 300 um. Every register's clock pin must meet
+the kit's 150 ps at the typical corner, which the tree step holds at 0.150 ns
+at the slow corner on placement parasitics (0.180 ns once routed), by upsizing
+the driving tree buffer or, where that is already the strongest, by a buffer
+beside the sink (2 sinks in the lane in run record 08). The top's tree meets
+each partition's ``clk`` pin early by the partition's insertion delay from its
+timing view.
+
+.. list-table:: Partition clock as built (run record 08, extracted)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - Insertion, mean
+     - Skew
+     - Timing view insertion
+     - SRAM clock lead
+   * - slow
+     - 2.162 ns
+     - 0.522 ns
+     - 2.203 ns
+     - 0.72 to 0.79 ns
+   * - typical
+     -
+     -
+     - 1.424 ns
+     -
+   * - fast
+     - 0.939 ns
+     - 0.229 ns
+     - 0.992 ns
+     - 0.33 to 0.36 ns
+
+Skew is the spread of register arrivals, the SRAMs left out. The lead is the
+SRAM clock pin's arrival against the mean arrival at its 64 capture registers.
+It scales with the register tree's insertion delay, at about 35% of it at
+both corners. Every SRAM path meets setup and hold at both corners with it
+(run record 08), so the plan's 0.9 ns stays a working figure, not a limit.
 
 
 Resets
@@ -871,13 +925,22 @@ The outline is derived as follows.
 - The logic band is 1,190 - 2 x 191.34 = about 807 um tall.
 - Any growth goes into the height. The height is set from the first placement.
 
-The first placement at M = 6 holds about 740,000 um2 of cells (synthesis and
-the repair buffers that placement adds), not 400,000. At the fixed width of
-1,620.96 um the core is therefore (600,410 + 740,000) / 0.52 / 1,620.96 = about
-1,591 um tall, and the partition's die is 1,636.32 x 1,606.50 um with 7.68 um
-and 7.56 um margins. The logic band grows to about 1,190 um, and the farthest
-SRAM address pin moves about 200 um further from the port edge, which the
-address stage's 5 ns of slack absorbs.
+As built, the scan netlist at M = 6 holds 706,019 um2 of cells, and placement
+adds about 5% in port and repair buffers, so 741,320 um2 are placed, not
+400,000. At the fixed width of 1,620.96 um the core is therefore
+(600,410 + 741,320) / 0.52 / 1,620.96 = about 1,592 um tall (1,595.16 um in
+whole rows), and the partition's die is 1,636.32 x 1,610.28 um
+(2,634,933 um2) with 7.68 um and 7.56 um margins. The logic band grows to about
+1,195 um, and the farthest SRAM address pin moves about 200 um further from
+the port edge, which the address stage's slack absorbs. After the tree,
+repair and the ECO the cells and macros cover 56% of the core (run record 08).
+
+Each SRAM's 64 capture registers are placed after global placement in three
+rows just in front of the ``A_DOUT`` pin that feeds them, with their clock
+gate in the middle. Placement alone had drawn them towards the lane and left the
+west SRAMs' outputs driving about 1 mm of wire (72.5 fF against the SRAM's
+64 fF in run record 07). As placed, no ``A_DOUT`` carries more than 13.5 fF at
+the slow corner.
 
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.
@@ -899,13 +962,15 @@ row, so each merge pair sits at one height on both sides of the spine.
   about 3,540 um.
 - Die height: 2 x 1,190 + 40 um channel = 2,420 um, plus 20 um at each die edge,
   gives about 2,460 um.
-- With the partition as placed (1,636.32 x 1,606.50 um), a 260.16 um spine and
-  37.80 um channels, and no margin beyond the partitions, the die is
+- With the partition as first placed (1,636.32 x 1,606.50 um), a 260.16 um
+  spine and 37.80 um channels, and no margin beyond the partitions, the die was
   3,532.80 x 3,250.80 um.
 - The spine width was checked after the first top placement (review finding
   DR10). At 260.16 um the top's global route overflowed, and one detailed-route
   pass left 15,253 Metal2 shorts and spacing violations (run record 06), so the
-  spine is 400.32 um and the die 3,672.96 x 3,250.80 um.
+  spine is 400.32 um. With the partition as built (1,636.32 x 1,610.28 um) the
+  die is 2 x 1,636.32 + 400.32 = 3,672.96 um wide and
+  2 x 1,610.28 + 37.80 = 3,258.36 um tall, 11,967,826 um2.
 - The port edges' pin centres stand at the middle of each partition's logic
   band, about 803 um above the bottom of each partition, so about 803 um (south
   row) and 2,447 um (north row) above the die's bottom edge.

@@ -129,3 +129,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc); 1 antenna net
      - 343,530 (sign-off cell_area_um2)
+   * - 08
+     - e330791
+     - mlc_bank_lane
+     - from an empty build to GDS and views, closing ECO (2 rounds); whole sign-off PASS
+     - +0.573 (sign-off)
+     - 0
+     - +0.067
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 850,665 (sign-off cell_area_um2)
+   * - 08
+     - 8a2098e
+     - mlc_top
+     - from synthesis to GDS and views, closing ECO (1 round); whole sign-off FAIL (gatesim)
+     - +0.179 (sign-off)
+     - 0
+     - +0.091
+     - 0
+     - 0 (router), clean (sign-off drc), 0 antenna nets
+     - 356,350 (sign-off cell_area_um2)

@@ -16,19 +16,21 @@ else:
     options.lefdef_config.lef_files = lefs.split()
     options.lefdef_config.produce_cell_outlines = True
     layout.read(def_file, options)
-view.show_layout(layout, False)
+view.show_layout(layout, True)
+view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 
 # LAYERS
 # From a DEF: cells as outlines, macros filled, metal faint. From a GDS, where every cell is
-# drawn in full: active area (the placed cells and the SRAM arrays), Metal5 and TopMetal1 alone,
+# drawn in full: active area, Metal5 (mostly the routing over the logic) and the TopMetal1 straps,
 # so that the partitions' contents, the SRAMs and the grid read at 800 pixels.
-gds_layers = {(1, 0): 0x30A050, (67, 0): 0x4060C0, (126, 0): 0xC08030}
+gds_layers = {(1, 0): 0xFF30A050, (67, 0): 0xFF4060C0, (126, 0): 0xFFC08030}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
-    info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+    index = iterator.current().layer_index()
+    info = layout.get_info(index) if index >= 0 else None
     properties.dither_pattern = 1
     properties.transparent = True
     if gds:
