@@ -253,6 +253,12 @@ proc run {} {
     puts [path_line "top to partition" [worst_path $side -from $top_starts -through $partition_inputs]]
     puts [path_line "partition to top" [worst_path $side -through $partition_outputs -to $top_ends]]
     puts [path_line "partition to partition" [worst_path $side -through $partition_outputs -through $partition_inputs]]
+    foreach partition $partitions {
+      set inputs [get_pins $partition/* -filter "direction == input"]
+      set outputs [get_pins $partition/* -filter "direction == output"]
+      puts [path_line "top to $partition" [worst_path $side -from $top_starts -through $inputs]]
+      puts [path_line "$partition to top" [worst_path $side -through $outputs -to $top_ends]]
+    }
     set inside {}
     foreach partition $partitions {
       set registers [dict get $partition_registers $partition]
