@@ -56,7 +56,9 @@ module mlc_bank_lane #(
 
   // The clock gates also open while the partition is in reset. A register behind a gate that
   // does not open then would clear only on a falling edge of the reset, which a simulation that
-  // starts with the reset already low never sees (gate-level runs from random starts).
+  // starts with the reset already low never sees (gate-level runs from random starts). The
+  // lane's run gate is left out: it opens in reset anyway, and with its test input on this net
+  // the RTL check no longer paired the registers behind it that synthesis merges.
   logic gates_open;
 
   assign gates_open = scan_en | !reset_stage;
@@ -241,7 +243,8 @@ module mlc_bank_lane #(
   mlc_lane #(.M(M)) u_lane (
     .clk       (clk),
     .rst_n     (local_rst_n),
-    .scan_en   (gates_open),
+    .scan_en   (scan_en),
+    .gates_open (gates_open),
     .hold      (lane_hold_q),
     .pair      (lane_pair_q),
     .in_valid  (lane_in_valid_q),

@@ -5,6 +5,7 @@ module mlc_lane #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        gates_open,         // scan_en, or the partition in reset
   input  logic        hold,          // lane_hold port register
   input  logic        pair,          // lane_pair port register
   input  logic        in_valid,      // lane input port register
@@ -249,7 +250,7 @@ module mlc_lane #(
   mlc_clock_gate u_stage_gate (
     .clk       (clk),
     .enable    (boundary),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (stage_clk)
   );
 
@@ -282,7 +283,7 @@ module mlc_lane #(
     mlc_clock_gate u_word_gate (
       .clk       (clk),
       .enable    (in_valid && in_pulse == 3'(pulse)),
-      .scan_en   (scan_en),
+      .scan_en   (gates_open),
       .gated_clk (word_clk)
     );
 
@@ -314,7 +315,7 @@ module mlc_lane #(
     mlc_clock_gate u_config_gate (
       .clk       (clk),
       .enable    (cfg_en && cfg_addr == 5'(word)),
-      .scan_en   (scan_en),
+      .scan_en   (gates_open),
       .gated_clk (config_clk)
     );
 
@@ -370,35 +371,35 @@ module mlc_lane #(
   mlc_clock_gate u_x_take_gate (
     .clk       (clk),
     .enable    (take),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (x_take_clk)
   );
 
   mlc_clock_gate u_x_gate (
     .clk       (clk),
     .enable    (store_boundary),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (x_clk)
   );
 
   mlc_clock_gate u_p_gate (
     .clk       (clk),
     .enable    (store_boundary),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (p_clk)
   );
 
   mlc_clock_gate u_y_gate (
     .clk       (clk),
     .enable    (store_boundary),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (y_clk)
   );
 
   mlc_clock_gate u_z_gate (
     .clk       (clk),
     .enable    (store_boundary),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (z_clk)
   );
 
@@ -600,7 +601,7 @@ module mlc_lane #(
     mlc_clock_gate u_write_gate (
       .clk       (clk),
       .enable    (run & slot[UNIT][WRITE_SLOT]),
-      .scan_en   (scan_en),
+      .scan_en   (gates_open),
       .gated_clk (write_clk)
     );
 
@@ -763,7 +764,7 @@ module mlc_lane #(
   mlc_clock_gate u_drain_gate (
     .clk       (clk),
     .enable    (drain),
-    .scan_en   (scan_en),
+    .scan_en   (gates_open),
     .gated_clk (drain_clk)
   );
 
