@@ -740,9 +740,10 @@ set of port budgets holds in all four positions.
 Inside the partition the SRAM clocks are taken from an earlier point of the
 tree, ahead of the registers (see Margins). Clock gates are ``sg13g2_slgcp_1``
 cells behind ``mlc_clock_gate``, and ``scan_en`` opens them. In the partition
-they also open while the partition is in reset, so that every register behind
-a gate sees a clock edge during the reset. The stage stores are the main gated
-group.
+every gate but the lane's run gate also opens while the partition is in reset,
+so that every register behind a gate sees a clock edge during the reset (the
+run gate opens then anyway, since ``lane_hold`` is low in reset). The stage
+stores are the main gated group.
 
 The partition's tree is built for its registers alone. Leaf clusters hold at
 most 8 sinks (the kit's fanout limit) within 50 um, and the trunk from the east
