@@ -753,11 +753,11 @@ the tree is built and then get their own branch from the pin, 16
 the kit's 150 ps at the typical corner, which the tree step holds at 0.150 ns
 at the slow corner on placement parasitics (0.180 ns once routed), by upsizing
 the driving tree buffer or, where that is already the strongest, by a buffer
-beside the sink (2 sinks in the lane in run record 08). The top's tree meets
+beside the sink (2 sinks in the lane in run records 08 to 10). The top's tree meets
 each partition's ``clk`` pin early by the partition's insertion delay from its
 timing view.
 
-.. list-table:: Partition clock as built (run record 08, extracted)
+.. list-table:: Partition clock as built (run record 10, extracted)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -767,26 +767,26 @@ timing view.
      - Timing view insertion
      - SRAM clock lead
    * - slow
-     - 2.162 ns
-     - 0.522 ns
-     - 2.203 ns
-     - 0.72 to 0.79 ns
+     - 2.144 ns
+     - 0.530 ns
+     - 2.159 ns
+     - 0.74 to 0.82 ns
    * - typical
      -
      -
-     - 1.424 ns
+     - 1.387 ns
      -
    * - fast
-     - 0.939 ns
-     - 0.229 ns
-     - 0.992 ns
-     - 0.33 to 0.36 ns
+     - 0.929 ns
+     - 0.225 ns
+     - 0.960 ns
+     - 0.34 to 0.38 ns
 
 Skew is the spread of register arrivals, the SRAMs left out. The lead is the
 SRAM clock pin's arrival against the mean arrival at its 64 capture registers.
-It scales with the register tree's insertion delay, at about 35% of it at
+It scales with the register tree's insertion delay, at 36 to 39% of it at
 both corners. Every SRAM path meets setup and hold at both corners with it
-(run record 08), so the plan's 0.9 ns stays a working figure, not a limit.
+(run record 10), so the plan's 0.9 ns stays a working figure, not a limit.
 
 
 Resets
@@ -934,14 +934,14 @@ whole rows), and the partition's die is 1,636.32 x 1,610.28 um
 (2,634,933 um2) with 7.68 um and 7.56 um margins. The logic band grows to about
 1,195 um, and the farthest SRAM address pin moves about 200 um further from
 the port edge, which the address stage's slack absorbs. After the tree,
-repair and the ECO the cells and macros cover 56% of the core (run record 08).
+repair and the ECO the cells and macros cover 56% of the core (run records 08 to 10).
 
 Each SRAM's 64 capture registers are placed after global placement in three
 rows just in front of the ``A_DOUT`` pin that feeds them, with their clock
 gate in the middle. Placement alone had drawn them towards the lane and left the
 west SRAMs' outputs driving about 1 mm of wire (72.5 fF against the SRAM's
-64 fF in run record 07). As placed, no ``A_DOUT`` carries more than 13.5 fF at
-the slow corner.
+64 fF in run record 07). As placed, no ``A_DOUT`` carries more than 12.8 fF at
+the slow corner (run record 10).
 
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.

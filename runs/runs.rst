@@ -149,3 +149,43 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc), 0 antenna nets
      - 356,350 (sign-off cell_area_um2)
+   * - 09
+     - 4716446
+     - mlc_bank_lane
+     - all stages again (clock gates open in reset); whole sign-off FAIL (rtl)
+     - +0.325 (sign-off)
+     - 0
+     - +0.071
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 855,820 (sign-off cell_area_um2)
+   * - 09
+     - 4716446
+     - mlc_top
+     - all stages again; whole sign-off FAIL (levels only)
+     - +0.261 (sign-off)
+     - 0
+     - +0.112
+     - 0
+     - 0 (router), clean (sign-off drc), 0 antenna nets
+     - 356,220 (sign-off cell_area_um2)
+   * - 10
+     - b7be7bc
+     - mlc_bank_lane
+     - clean checkout, one make signoff; sign-off OPEN (rtl)
+     - +0.132 (sign-off)
+     - 0
+     - +0.063
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 856,570 (sign-off cell_area_um2)
+   * - 10
+     - b7be7bc
+     - mlc_top
+     - clean checkout, one make signoff; sign-off OPEN (levels)
+     - +0.216 (sign-off)
+     - 0
+     - +0.098
+     - 0
+     - 0 (router), clean (sign-off drc), 0 antenna nets
+     - 355,040 (sign-off cell_area_um2)
