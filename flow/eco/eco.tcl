@@ -270,10 +270,24 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr 
   # Rerouted nets can break the antenna rule again: repair on the routing just made.
   # With ANTENNA_MARGIN, nets within that many percent of the limit get a diode as well, because
   # the kit's deck adds the pin's own Metal1 to the cumulative ratio and check_antennas does not
-  # (run 13's top: 200.23 against 199.31 at Metal4 on u_crossbar/net1206).
+  # (run 13's top: 200.23 against 199.31 at Metal4 on u_crossbar/net1206). repair_antennas
+  # applies -ratio_margin to the partial ratios only (run 15 placed no diode on that net, at
+  # 198.35 against 200 on Metal4), so the cumulative limits of the routing layers are lowered by
+  # the same margin for this repair and set back to the kit's values before any check.
   if {$antenna_margin > 0} {
     set cells [llength [$block getInsts]]
+    set kit_car {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if {[$layer hasDefaultAntennaRule] && [[$layer getDefaultAntennaRule] getCAR] > 0} {
+        set rule [$layer getDefaultAntennaRule]
+        lappend kit_car $rule [$rule getCAR]
+        $rule setCAR [expr {[$rule getCAR] * (1.0 - $antenna_margin / 100.0)}]
+      }
+    }
     repair_antennas -ratio_margin $antenna_margin
+    foreach {rule car} $kit_car {
+      $rule setCAR $car
+    }
     puts "round $round: diodes added within $antenna_margin% of the antenna limit: [expr {[llength [$block getInsts]] - $cells}]"
     if {[llength [$block getInsts]] > $cells} {
       detailed_placement
