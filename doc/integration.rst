@@ -4,10 +4,8 @@ Lacombe-MLC integration notes
 
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
-needs to place and time it. Every figure comes from run record 10 at commit b7be7bc, unless a
-row names another source. The later closing run (run record 15, commit f125f31) passed
-sign-off at both levels with the same floorplan, views and hand-off steps. Its figures differ
-little and are given in that record and the README; these notes have not been restated for it. Function, ports and registers are in the
+needs to place and time it. Every figure comes from run record 16 at commit 31c1db9, the
+closing run, unless a row names another source. Function, ports and registers are in the
 Specification and the Interface document.
 
 
@@ -89,15 +87,15 @@ without a driver on ``clk``.
      - Typical
      - Fast
    * - Insertion
-     - 2.159 ns
-     - 1.387 ns
-     - 0.960 ns
+     - 2.109 ns
+     - 1.352 ns
+     - 0.939 ns
 
 The top's tree step reports, for each position, the arrival at the partition pin, the
 registers' arrival behind it (pin plus view insertion) and the offset against the top
 registers' mean arrival.
 
-.. list-table:: Partition clock against the top's registers, placement parasitics after the tree (top mean 3.464 ns slow, 1.691 ns fast)
+.. list-table:: Partition clock against the top's registers, placement parasitics after the tree (top mean 3.371 ns slow, 1.652 ns fast)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -109,35 +107,35 @@ registers' mean arrival.
      - Registers, fast
      - Offset, fast
    * - ``u_bank_lane0``
-     - 1.539 ns
-     - 3.698 ns
-     - +0.234 ns
-     - 0.989 ns
-     - 1.949 ns
-     - +0.258 ns
+     - 1.521 ns
+     - 3.630 ns
+     - +0.259 ns
+     - 0.977 ns
+     - 1.915 ns
+     - +0.263 ns
    * - ``u_bank_lane1``
-     - 1.536 ns
-     - 3.695 ns
-     - +0.231 ns
-     - 0.987 ns
-     - 1.947 ns
+     - 1.519 ns
+     - 3.627 ns
      - +0.256 ns
-   * - ``u_bank_lane2``
-     - 1.542 ns
-     - 3.701 ns
-     - +0.237 ns
-     - 0.992 ns
-     - 1.952 ns
+     - 0.974 ns
+     - 1.913 ns
      - +0.261 ns
+   * - ``u_bank_lane2``
+     - 1.524 ns
+     - 3.633 ns
+     - +0.262 ns
+     - 0.979 ns
+     - 1.918 ns
+     - +0.266 ns
    * - ``u_bank_lane3``
-     - 1.539 ns
-     - 3.698 ns
-     - +0.234 ns
-     - 0.989 ns
-     - 1.949 ns
-     - +0.258 ns
+     - 1.521 ns
+     - 3.630 ns
+     - +0.259 ns
+     - 0.977 ns
+     - 1.915 ns
+     - +0.263 ns
 
-The partition registers see the edge about 0.23 ns (slow) and 0.26 ns (fast) after the top's
+The partition registers see the edge about 0.26 ns (slow) and 0.26 ns (fast) after the top's
 registers in every position, the same in all four within 6 ps. The tree step aims at no
 offset, and these are the figures it reached. A late partition clock helps setup into the
 partition and costs setup out of it. Sign-off and flat timing of the routed design time it in
@@ -218,7 +216,7 @@ period. Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF. The budgets
 mode (``build/handoff/mlc_bank_lane/mlc_bank_lane_func.sdc`` and ``_shift.sdc``).
 
 The budgets are checked twice. The top's sign-off times each partition by its timing view
-against these budgets (worst setup 0.216 ns at the slow corner and hold 0.098 ns at the fast
+against these budgets (worst setup 0.328 ns at the slow corner and hold 0.095 ns at the fast
 corner over the whole top, every port item passed), and flat timing times the paths that cross
 each boundary through the partitions' own netlists and parasitics:
 
@@ -232,28 +230,29 @@ each boundary through the partitions' own netlists and parasitics:
      - Hold into
      - Hold out of
    * - ``u_bank_lane0``
-     - 1.720
-     - 1.983
-     - 0.218
-     - 0.191
+     - 1.552
+     - 2.050
+     - 0.219
+     - 0.220
    * - ``u_bank_lane1``
-     - 1.824
-     - 2.075
-     - 0.247
-     - 0.193
+     - 1.573
+     - 2.048
+     - 0.236
+     - 0.223
    * - ``u_bank_lane2``
-     - 1.165
-     - 0.277
-     - 0.296
-     - 0.129
+     - 0.956
+     - 0.325
+     - 0.321
+     - 0.210
    * - ``u_bank_lane3``
-     - 0.995
-     - 0.380
-     - 0.283
-     - 0.149
+     - 0.701
+     - 0.441
+     - 0.318
+     - 0.209
 
 Every position meets both checks with the same budgets. Setup is at the slow corner and hold at
-the fast corner; the shift mode's figures are in run record 10.
+the fast corner. In the ``shift`` mode flat timing leaves at least 7.360 ns of setup and
+0.209 ns of hold across every boundary.
 
 
 Bank path delays
@@ -264,10 +263,12 @@ read-address register to the lane's input register, in every position and for ev
 latency probe counts the same 7 clock edges in simulation (Specification, Bank read; the
 limit is 8). ``scripts/bank_paths.sh`` times every stage of all 16 banks on the final
 netlists of both levels, flat, each partition's SPEF at its instance, setup at the slow corner
-and hold at the fast corner. The full report of the closing run is ``runs/10_bank_paths.txt``.
-Arrival is counted from the source clock edge, so it holds the launch clock's latency.
+and hold at the fast corner, and writes its full report into the build folder
+(``build/own_checks/bank_paths/final/report.txt``); the closing run's report is not committed.
+Arrival is counted from the source clock edge, so it holds the launch clock's latency. Wire is
+the whole routed length of every net on the stage's worst path, other branches of a net included.
 
-.. list-table:: Read of the farthest bank, ``u_bank_lane0/u_sram2`` (south-west macro, pins about 1,630 um from the port edge)
+.. list-table:: Read of ``u_bank_lane0/u_sram2`` (south-west macro; address pins about 1,630 um from the port edge by the Specification's estimate, Floorplan, Partition)
    :header-rows: 1
    :widths: 5 22 37 10 10 8 8
 
@@ -281,59 +282,61 @@ Arrival is counted from the source clock edge, so it holds the launch clock's la
    * - 1
      - address to port
      - ``u_sequencer/rd_addr`` to ``rd_addr_q``
-     - 910
-     - 5.958
-     - 5.233
-     - 0.489
+     - 1,552
+     - 5.464
+     - 5.683
+     - 0.466
    * - 2
      - address to SRAM
      - ``rd_addr_q`` to ``u_sram2`` ``A_ADDR``
-     - 2,674
-     - 5.451
-     - 5.676
-     - 0.608
+     - 2,338
+     - 5.278
+     - 5.661
+     - 0.576
    * - 3
      - SRAM read
      - ``u_sram2`` to ``gen_capture[2].captured``
-     - 35
-     - 9.204
-     - 1.901
-     - 1.837
+     - 46
+     - 9.222
+     - 1.865
+     - 1.854
    * - 4
      - capture to bank output
      - ``captured`` to ``rd_data``
-     - 1,952
-     - 7.796
-     - 3.341
+     - 1,658
+     - 7.606
+     - 3.514
      - 0.558
    * - 5
      - bank to crossbar
      - ``rd_data`` to ``u_crossbar/input_data``
-     - 904
-     - 5.573
-     - 5.693
-     - 0.191
+     - 772
+     - 5.460
+     - 5.723
+     - 0.220
    * - 6
      - crossbar turn
      - ``input_data`` to ``lane_in_data``
-     - 739
-     - 5.409
-     - 6.055
-     - 0.399
+     - 760
+     - 5.319
+     - 6.058
+     - 0.385
    * - 7
      - crossbar to lane
      - ``u_crossbar/lane_in_data`` to ``lane_in_data_q``
-     - 1,053
-     - 5.561
-     - 5.616
-     - 0.218
+     - 480
+     - 5.134
+     - 5.963
+     - 0.306
 
-The nearest bank, ``u_sram1`` (north-east, beside the port edge), has 1,841 um of address
-wire and 5.956 ns of setup on stage 2, against 2,674 um and 5.676 ns for the farthest. The
-address stage has a whole cycle less the SRAM clock lead, and the extra buffered wire costs
-0.35 ns of it. The SRAM read (stage 3) is the tightest stage of every bank, 1.84 to
-1.98 ns, and does not depend on the bank's distance, since each capture register stands in
-front of its SRAM's pin. Stage 4 carries the distance back to the port edge with a whole cycle
+By routed address wire on stage 2, the nearest bank of ``u_bank_lane0`` is ``u_sram0``
+(north-west), with 1,730 um and 5.923 ns of setup, and the farthest is ``u_sram3``
+(south-east), with 2,550 um and 5.877 ns. ``u_sram2`` has 2,338 um and the least stage-2
+setup of the four, 5.661 ns. The address stage has a whole cycle less the SRAM clock lead. The
+farthest bank's address arrives 0.27 ns after the nearest's, and its setup is 0.05 ns less.
+The SRAM read (stage 3) has the least setup of every bank's read, 1.86 to 1.98 ns, and does
+not follow the bank's distance, since each capture register stands in front of its SRAM's pin
+(32 to 46 um of wire). Stage 4 carries the distance back to the port edge with a whole cycle
 for it. So the farthest bank makes the read with the same seven stages as the nearest.
 
 .. list-table:: Every position and bank (worst stage of the read and of the write)
@@ -348,33 +351,34 @@ for it. So the farthest bank makes the read with the same seven stages as the ne
      - Write hold (ns)
    * - ``u_bank_lane0``
      - 4
-     - 1.839
-     - 0.191
-     - 4.848
-     - 0.247
+     - 1.865
+     - 0.220
+     - 5.285
+     - 0.219
    * - ``u_bank_lane1``
      - 4
-     - 1.843
-     - 0.193
-     - 4.795
-     - 0.251
+     - 1.870
+     - 0.223
+     - 5.263
+     - 0.221
    * - ``u_bank_lane2``
      - 4
-     - 1.845
-     - 0.129
-     - 5.023
-     - 0.255
+     - 1.874
+     - 0.210
+     - 5.500
+     - 0.222
    * - ``u_bank_lane3``
      - 4
-     - 1.844
-     - 0.149
-     - 5.032
-     - 0.253
+     - 1.870
+     - 0.209
+     - 5.502
+     - 0.221
 
 The tightest hold of every read is stage 5, where the partition's clock arrives about
-0.25 ns after the top's (Clocking at the boundary). The write runs in four stages
+0.26 ns after the top's (Clocking at the boundary). The write runs in four stages
 (``u_write_dist`` to the port registers ``wr_data_q`` and ``wr_addr_q``, then on to ``A_DIN``
-and ``A_ADDR``) with at least 4.79 ns of setup and 0.25 ns of hold in every position.
+and ``A_ADDR``); over every position and bank its least setup is 5.263 ns and its least hold
+0.219 ns.
 
 
 Scan and test
@@ -386,7 +390,7 @@ chains are the top's chains ``4j`` to ``4j+3``, each from the top's ``scan_in`` 
 the partition's ``scan_in``/``scan_out`` ports to the top's ``scan_out`` pin, and two more
 chains hold the top's own flops.
 
-.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 10)
+.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 16)
    :header-rows: 1
    :widths: 22 18 14 46
 
@@ -426,11 +430,11 @@ Power
 =====
 
 The partition is fed only from above: its TopMetal1 straps are its supply pins, and the top's
-TopMetal2 straps join them by vias at every crossing. The top's TopMetal2 straps are fed at
-both ends on the west and east die edges. The static drop limit of 3% a rail is shared, 2%
-inside the partition (fed at the crossings) and 1% at the top, since the two add.
+TopMetal2 straps join them by vias at every crossing and are fed at both ends on the west and
+east die edges. The static drop limit of 3% a rail (Specification, Power) is shared, 2% inside
+the partition (fed at the crossings) and 1% at the top, since the two add.
 
-.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 10)
+.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 16)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -439,18 +443,18 @@ inside the partition (fed at the crossings) and 1% at the top, since the two add
      - Worst VSS drop
      - Share
    * - ``mlc_bank_lane``
-     - 2.17 mV (0.181%)
-     - 2.04 mV (0.170%)
+     - 3.80 mV (0.316%)
+     - 3.29 mV (0.274%)
      - 2%
    * - ``mlc_top``
-     - 9.36 mV (0.780%)
-     - 10.49 mV (0.874%)
+     - 9.24 mV (0.770%)
+     - 10.47 mV (0.872%)
      - 1%
 
-The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 117.6 mW
-a partition and 536.8 mW for the block, which is well above the workload's figure and so
+The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.1 mW
+a partition and 542.8 mW for the block, which is well above the workload's figure and so
 gives margin. Sign-off's power figure from the workload run's activity on the final netlists
-is 44.4 mW for one partition and 205.1 mW for the top with its four
+is 43.8 mW for one partition and 202.4 mW for the top with its four
 partitions.
 
 
@@ -506,8 +510,12 @@ What was not checked on these views:
 - The kit's extra DRC rules and its density rules were not run at either level. The sign-off
   command leaves them out above 10,000 cells, and the configuration says so.
 - The stricter antenna deck for a parent's GDS (a diode counts only where the layers up to it
-  join it) was run on run 15's top GDS and found one gate pin, ``u_crossbar/_4252_/A2``, at a
-  cumulative ratio of 200.23 against 200. It is open.
+  join it) was run on the closing run's top GDS and found no item in its 31 rules.
+- The abstracts of both levels carry no antenna areas on their pins (no ``ANTENNAGATEAREA`` or
+  ``ANTENNADIFFAREA``), so a parent's router and antenna check see no gate behind a pin. The
+  top's sign-off antenna check notes that it could not check the partitions' inputs for this
+  reason; at the top, only the strict deck on the merged GDS judges those nets. A parent of
+  ``mlc_top`` has the same gap at its pins.
 - The top's own abstract and timing views were not read back by a parent. They carry the
   same caveats as the partition's: one corner a session, no driver on the clocks.
 - The partition's timing views were read by the top's flow and sign-off; they were compared

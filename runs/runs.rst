@@ -239,3 +239,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc); strict antenna deck 8 items, one pin
      - 354,780 (sign-off cell_area_um2)
+   * - 16
+     - 31c1db9
+     - mlc_bank_lane
+     - clean checkout, one make signoff; whole sign-off PASS
+     - +0.302 (sign-off)
+     - 0
+     - +0.071
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 856,312 (sign-off cell_area_um2)
+   * - 16
+     - 31c1db9
+     - mlc_top
+     - clean checkout, one make signoff; whole sign-off PASS; flat timing PASS; every own check PASS
+     - +0.328 (sign-off)
+     - 0
+     - +0.095
+     - 0
+     - 0 (router), clean (sign-off drc); strict antenna deck 0 items
+     - 354,810 (sign-off cell_area_um2)

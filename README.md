@@ -10,15 +10,13 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: both levels SIGNOFF PASS; one own check open.** Run 15 (commit f125f31, run record
-`runs/15_closing_run.rst`) built both levels from a clean checkout in one `make signoff`
-(about 145 minutes at 8 threads) and ran the sign-off command whole at each level and every
-own check. The verdicts are `SIGNOFF PASS mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top`
-(30 items), and flat timing across the hierarchy passes. The own strict antenna check on the
-top's merged GDS fails on one gate pin in the spine (cumulative ratio 200.23 against 200), so
-the design is not yet signed off by the project's rule that every own check must pass. The item
-stands in `signoff/pending` with its figure and cause. Figures come from run 15 (commit
-f125f31) unless a row names another run.
+**Status: signed off.** Run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) built
+both levels from a clean checkout in one `make signoff` (about 132 minutes at 8 threads) and ran
+the sign-off command whole at each level and every own check. The verdicts are `SIGNOFF PASS
+mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), flat timing across the
+hierarchy passes, every own check passes, and `signoff/pending` is empty. The release run of the sign-off command
+(`--release`) passed at both levels on run 16's build: 30 items at the partition, 31 at the top.
+Figures come from run 16 (commit 31c1db9) unless a row names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -28,29 +26,29 @@ their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2).
 
 ## Targets and results
 
-Figures come from run 15 (commit f125f31, run record `runs/15_closing_run.rst`) unless
+Figures come from run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) unless
 the Run column names another source. The main sizes and margins are derived in the
 specification (Floorplan, Margins).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.302 ns, top +0.329 ns (sign-off) | 15 |
-| Hold, fast corner, extracted, both modes | met | partition +0.071 ns, top +0.095 ns (sign-off) | 15 |
-| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.304 ns (slow), hold +0.251 ns slow, +0.070 ns fast | 15, `scripts/flat_timing.sh` |
-| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 15 |
-| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks, min = max over two full groups at full rate (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 15 |
-| Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 15 |
-| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.70 to 0.82 ns slow, 0.32 to 0.36 ns fast | `make clock-report`, 15 |
-| SRAM output load (`A_DOUT`) | 64 fF | worst 13.8 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 15 |
-| Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 15 |
-| Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 15 |
-| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 15 |
-| Static IR drop | 2% partition, 1% top | 0.316% partition, 0.872% top | `scripts/ir_drop.sh`, 15 |
-| DRC, LVS, antenna | clean | clean at both levels in sign-off (kit's extra rules not run); strict antenna deck on the top: 1 pin at 200.23 against 200 | sign-off, `scripts/antenna_strict.sh`, 15 |
-| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 15 |
-| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 15 |
-| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 15 |
-| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 15 |
+| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.302 ns, top +0.328 ns (sign-off) | 16 |
+| Hold, fast corner, extracted, both modes | met | partition +0.071 ns, top +0.095 ns (sign-off) | 16 |
+| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.304 ns (slow), hold +0.251 ns slow, +0.070 ns fast | 16, `scripts/flat_timing.sh` |
+| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 16 |
+| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks, min = max over two full groups at full rate (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 16 |
+| Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 16 |
+| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.70 to 0.82 ns slow, 0.32 to 0.36 ns fast | `make clock-report`, 16 |
+| SRAM output load (`A_DOUT`) | 64 fF | worst 13.8 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 16 |
+| Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 16 |
+| Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 16 |
+| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 16 |
+| Static IR drop | 2% partition, 1% top | 0.316% partition, 0.872% top | `scripts/ir_drop.sh`, 16 |
+| DRC, LVS, antenna | clean | clean at both levels in sign-off (kit's extra rules not run); strict antenna deck on the top's merged GDS: 0 items | sign-off, `scripts/antenna_strict.sh`, 16 |
+| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 16 |
+| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 16 |
+| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 16 |
+| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 16 |
 
 ## Layout of the repository
 
@@ -109,7 +107,7 @@ process at a time: two make processes that evaluate the same stamps at once can 
 
 ## Closed and open
 
-Closed (figures in the table above and in run records 08 to 15):
+Closed (figures in the table above and in run records 08 to 16):
 
 - Partition rtl (runs 09 and 10): passes since the single-slot selects read their ring bit
   (commit efc0fd2), and the top's levels item with it.
@@ -117,30 +115,33 @@ Closed (figures in the table above and in run records 08 to 15):
 - Partition SRAM output load (72.5 fF in run 07): worst 13.8 fF of 64 at slow.
 - Clock-pin slew met by the tree step itself; the ECO adds no clock-pin buffer.
 - Top electrical (7 pins in run 07) and top antenna in sign-off (1 net): 0.
-- Flat timing: setup +0.304 ns, hold +0.070 ns at fast, both modes. The top's ECO asks for
+- Flat timing: setup +0.304 ns, hold +0.070 ns at fast, both modes (run 16). The top's ECO asks for
   0.10 ns of setup, since flat timing reads paths out of a partition up to 0.084 ns later than
   the timing views do (runs 10 and 13).
 - The closing ECO is a loop of rounds with extraction and checks, and fails the stage on a
   miss. Its first setup repair of each round works on the extracted parasitics (run 11 had
   stopped at -1.064 ns on placement estimates). Its last figures agree with sign-off's within
-  9 ps at both levels in run 15.
+  9 ps at both levels in runs 15 and 16.
 - The twelfth bench run (`test=test_mode_reset`, a two-cycle reset in test mode).
 - CI runs every check side by side: 6.3 minutes on this machine at commit f125f31 (with a flow
   run beside it).
-- The lock check passes in a clone beside the project (runs 13 and 15).
+- The lock check passes in a clone beside the project (runs 13, 15 and 16).
+- The strict antenna deck on the top's merged GDS: 0 items in run 16, against 8 items on one
+  gate pin (`u_crossbar/_4252_/A2`, 200.23 against 200) in run 15. The ECO's margin repair
+  lowers the routing layers' cumulative limits by its margin, because `repair_antennas
+  -ratio_margin` reaches the partial ratios only (run record 16).
+- `doc/integration.rst` restated from run 16: its 195 figures were compared with that run's
+  reports, and all 195 agree.
 
 Open:
 
-- The strict antenna deck on the top's merged GDS: 8 items, all from `u_crossbar/_4252_/A2`
-  on `u_crossbar/net1206`, cumulative ratio 200.23 against 200 from Metal4 up. The flow's
-  check_antennas reads 199.31 (it leaves out the pin's Metal1), and the ECO's
-  `repair_antennas -ratio_margin 5` did not place a diode on that net (run 15).
 - The kit's extra DRC rules and density rules are not run at either level (sign-off leaves
   them out above 10,000 cells).
-- `signoff run --release` was not run, because one own check fails.
-- `doc/integration.rst` still gives run 10's figures. Run 15 changed them little (partition
-  setup +0.302 ns, top setup +0.329 ns, flat setup +0.304 ns, hold +0.070 ns, IR 0.316% and
-  0.872%, power 43.8 and 202.4 mW), and the layout and views are built the same way.
+- The abstracts of both levels (`mlc_bank_lane.lef`, `mlc_top.lef`) carry no antenna areas on
+  their pins (`ANTENNAGATEAREA`, `ANTENNADIFFAREA`). The top's sign-off antenna item notes that
+  it could not check the partitions' inputs for this reason, and a parent of `mlc_top` can't
+  check its nets into the block. At the top, the strict deck on the merged GDS judges those
+  nets (0 items in run 16); for the chip's nets into `mlc_top` nothing does yet.
 
 Weaknesses of the tests, as found by sign-off's mutants and by reading the RTL. Each of these
 mutants survives all twelve bench runs, and no port shows the change under the specified
@@ -158,7 +159,10 @@ protocol, so no test was added:
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`, which holds run 10's records. No later release was
-tagged: run 15, at commit f125f31, is the best build, with SIGNOFF PASS at both levels, and the
-hand-off views come from `make handoff` at that commit. It is not signed off by the project's
-rule while the strict antenna item is open.
+Release 1.1 is the commit tagged `v1.1`, which holds run 16's records; the design and flow
+are those of commit 31c1db9, built in run 16 from a clean checkout. `make handoff` at the tag
+rebuilds the hand-off views listed in the integration notes. `signoff run
+signoff/NAME.toml --release` passed at both levels on that build (run record 16). The kit's
+extra DRC and density rules were not run (sign-off leaves them out above 10,000 cells).
+
+Release 1.0 is the commit tagged `v1.0`, which holds run 10's records.
