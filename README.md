@@ -123,8 +123,8 @@ Closed (figures in the table above and in run records 08 to 16):
   stopped at -1.064 ns on placement estimates). Its last figures agree with sign-off's within
   9 ps at both levels in runs 15 and 16.
 - The twelfth bench run (`test=test_mode_reset`, a two-cycle reset in test mode).
-- CI runs every check side by side: 6.3 minutes on this machine at commit f125f31 (with a flow
-  run beside it).
+- CI runs every check side by side: 7.3 minutes on this machine at commit 643eb40, from a fresh
+  clone with an empty HOME (6.3 minutes at f125f31 with a flow run beside it).
 - The lock check passes in a clone beside the project (runs 13, 15 and 16).
 - The strict antenna deck on the top's merged GDS: 0 items in run 16, against 8 items on one
   gate pin (`u_crossbar/_4252_/A2`, 200.23 against 200) in run 15. The ECO's margin repair
@@ -159,10 +159,10 @@ protocol, so no test was added:
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`, which holds run 16's records; the design and flow
+Release 1.1 is commit 643eb40 (tag `v1.1`), which holds run 16's records; the design and flow
 are those of commit 31c1db9, built in run 16 from a clean checkout. `make handoff` at the tag
 rebuilds the hand-off views listed in the integration notes. `signoff run
 signoff/NAME.toml --release` passed at both levels on that build (run record 16). The kit's
 extra DRC and density rules were not run (sign-off leaves them out above 10,000 cells).
 
-Release 1.0 is the commit tagged `v1.0`, which holds run 10's records.
+Release 1.0 is commit d73efd3 (tag `v1.0`), which holds run 10's records.
