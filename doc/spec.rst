@@ -757,7 +757,7 @@ beside the sink (2 sinks in the lane in run records 08 to 10). The top's tree me
 each partition's ``clk`` pin early by the partition's insertion delay from its
 timing view.
 
-.. list-table:: Partition clock as built (run record 10, extracted)
+.. list-table:: Partition clock as built (run record 16, extracted)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -767,26 +767,27 @@ timing view.
      - Timing view insertion
      - SRAM clock lead
    * - slow
-     - 2.144 ns
-     - 0.530 ns
-     - 2.159 ns
-     - 0.74 to 0.82 ns
+     - 2.124 ns
+     - 0.444 ns
+     - 2.109 ns
+     - 0.70 to 0.82 ns
    * - typical
      -
      -
-     - 1.387 ns
+     - 1.352 ns
      -
    * - fast
-     - 0.929 ns
-     - 0.225 ns
-     - 0.960 ns
-     - 0.34 to 0.38 ns
+     - 0.921 ns
+     - 0.189 ns
+     - 0.939 ns
+     - 0.32 to 0.36 ns
 
 Skew is the spread of register arrivals, the SRAMs left out. The lead is the
 SRAM clock pin's arrival against the mean arrival at its 64 capture registers.
-It scales with the register tree's insertion delay, at 36 to 39% of it at
+It scales with the register tree's insertion delay, at 33 to 39% of it at
 both corners. Every SRAM path meets setup and hold at both corners with it
-(run record 10), so the plan's 0.9 ns stays a working figure, not a limit.
+(run record 16: the bank-path report and sign-off at both corners), so the plan's 0.9 ns stays
+a working figure, not a limit.
 
 
 Resets
@@ -940,8 +941,8 @@ Each SRAM's 64 capture registers are placed after global placement in three
 rows just in front of the ``A_DOUT`` pin that feeds them, with their clock
 gate in the middle. Placement alone had drawn them towards the lane and left the
 west SRAMs' outputs driving about 1 mm of wire (72.5 fF against the SRAM's
-64 fF in run record 07). As placed, no ``A_DOUT`` carries more than 12.8 fF at
-the slow corner (run record 10).
+64 fF in run record 07). As placed and routed, no ``A_DOUT`` carries more than 13.8 fF at
+the slow corner (run record 16).
 
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.
