@@ -10,13 +10,14 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off.** Run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) built
-both levels from a clean checkout in one `make signoff` (about 132 minutes at 8 threads) and ran
-the sign-off command whole at each level and every own check. The verdicts are `SIGNOFF PASS
+**Status: signed off.** Run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) built both
+levels from a clean checkout in one `make signoff` (about 132 minutes at 8 threads) and ran the
+sign-off command whole at each level and every own check. The verdicts are `SIGNOFF PASS
 mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), flat timing across the
-hierarchy passes, every own check passes, and `signoff/pending` is empty. The release run of the sign-off command
-(`--release`) passed at both levels on run 16's build: 30 items at the partition, 31 at the top.
-Figures come from run 16 (commit 31c1db9) unless a row names another run.
+hierarchy passes, every own check passes, and `signoff/pending` is empty. The release run of the
+sign-off command (`--release`) passed at both levels on run 16's build: 30 items at the
+partition, 31 at the top. Figures come from run 16 (commit 31c1db9) unless a row names another
+run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
