@@ -42,6 +42,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/lib/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lib/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
