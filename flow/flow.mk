@@ -83,7 +83,7 @@ $(BANK)/routed.odb: $(BANK)/route.stamp
 # antenna rule is read once more on the final database.
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/handoff/extract.tcl
+ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/handoff/extract.tcl flow/lib/layer_rc.tcl
 
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers, $(8) setup slack that the ECO's check asks for, $(9)
@@ -110,12 +110,14 @@ $(BANK_RESULTS)/6_final.gds: $(BANK)/final.stamp
 
 # VIEWS
 # Parasitics and timing views come from the routed database, one corner a session: with
-# several corners loaded, every view would get the slow corner's clock-to-output.
+# several corners loaded, every view would get the slow corner's clock-to-output. The abstract
+# then gets each pin's antenna areas from the database, and is renamed into place only once
+# they read back right.
 BANK_CORNERS = slow typ fast
 BANK_SPEF = $(foreach corner,$(BANK_CORNERS),$(BANK)/abstract/mlc_bank_lane_$(corner).spef)
 BANK_VIEWS = $(addprefix $(BANK)/abstract/mlc_bank_lane,.lef _slow.lib _typ.lib _fast.lib)
 
-$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/handoff/extract.tcl FORCE
+$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl FORCE
 	$(stamp)
 
 $(BANK_SPEF) $(BANK_VIEWS) &: $(BANK)/abstract.stamp
@@ -129,6 +131,9 @@ $(BANK_SPEF) $(BANK_VIEWS) &: $(BANK)/abstract.stamp
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(BANK_FLOW)/abstract.tcl \
 	    > $(BANK)/abstract/$$corner.log 2>&1 || { tail -20 $(BANK)/abstract/$$corner.log; exit 1; }; \
 	done
+	ODB=$(BANK_RESULTS)/6_final.odb LEF_IN=$(BANK)/abstract/mlc_bank_lane_bare.lef LEF_OUT=$(BANK)/abstract/mlc_bank_lane.lef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff/lef_antenna.tcl \
+	  > $(BANK)/abstract/lef_antenna.log 2>&1 || { tail -20 $(BANK)/abstract/lef_antenna.log; exit 1; }
 
 # TOP
 TOP = build/mlc_top
@@ -191,7 +196,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp
 TOP_SPEF = $(foreach corner,$(BANK_CORNERS),$(TOP)/abstract/mlc_top_$(corner).spef)
 TOP_VIEWS = $(addprefix $(TOP)/abstract/mlc_top,.lef _slow.lib _typ.lib _fast.lib)
 
-$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl FORCE
+$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl FORCE
 	$(stamp)
 
 $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
@@ -205,6 +210,10 @@ $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(TOP_FLOW)/abstract.tcl \
 	    > $(TOP)/abstract/$$corner.log 2>&1 || { tail -20 $(TOP)/abstract/$$corner.log; exit 1; }; \
 	done
+	ODB=$(TOP_RESULTS)/6_final.odb LEF_IN=$(TOP)/abstract/mlc_top_bare.lef LEF_OUT=$(TOP)/abstract/mlc_top.lef \
+	  PARTITION_LEF=$(BANK)/abstract/mlc_bank_lane.lef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff/lef_antenna.tcl \
+	  > $(TOP)/abstract/lef_antenna.log 2>&1 || { tail -20 $(TOP)/abstract/lef_antenna.log; exit 1; }
 
 # HAND-OFF
 # Each level's GDS, abstract, timing views, netlist and parasitics for each corner, and its

@@ -31,9 +31,18 @@ if {$::clock_tree_built} {
 }
 
 set_clock_latency -source 0 [all_clocks]
+
+# MEAN INSERTION
+# The view's max_clock_tree_path is the latest register, late-derated. The top's tree report
+# compares register means, so the mean goes beside the view.
+if {$::clock_tree_built} {
+  set stream [open $::env(VIEWS)/mlc_bank_lane_$corner.insertion w]
+  puts $stream [format %.4f [mean_clock_arrival clk]]
+  close $stream
+}
 write_timing_model -library_name mlc_bank_lane_$corner -cell_name mlc_bank_lane \
   $::env(VIEWS)/mlc_bank_lane_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_bank_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_bank_lane_bare.lef
 }

@@ -21,5 +21,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mlc_top_$corner -cell_name mlc_top $::env(VIEWS)/mlc_top_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_top.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_top_bare.lef
 }

@@ -1,20 +1,21 @@
 # PARTITION CLOCK ARRIVAL
 # The tree builder reads each partition's insertion delay from its timing view and clocks the
-# partition's pin that much earlier. The partition registers then see the edge at the pin's
-# arrival plus that insertion, which should match the top registers' mean arrival.
-proc view_insertion {library} {
-  set text [read [set channel [open $library]]]
-  close $channel
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-      $text -> insertion]} {
-    error "no max_clock_tree_path on clk in $library"
+# partition's pin that much earlier. This report adds the partition registers' mean insertion,
+# written beside each view, to the pin's arrival and compares it with the top registers' mean.
+proc mean_insertion {library} {
+  set file [file rootname $library].insertion
+  if {![file readable $file]} {
+    error "no mean insertion beside $library"
   }
+  set stream [open $file]
+  set insertion [string trim [read $stream]]
+  close $stream
   return $insertion
 }
 
 set insertion [dict create \
-  slow [view_insertion [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]] \
-  fast [view_insertion [lindex $::env(ADDITIONAL_FAST_LIBS) 0]]]
+  slow [mean_insertion [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]] \
+  fast [mean_insertion [lindex $::env(ADDITIONAL_FAST_LIBS) 0]]]
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] clock_name registers top_means
 foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
@@ -24,7 +25,7 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
     set pin_arrival [sta::time_sta_ui $time]
     set registers_at [expr {$pin_arrival + [dict get $insertion $corner]}]
     set top_mean [sta::time_sta_ui [dict get $top_means $corner]]
-    puts [format "%s clk corner %s: pin %.3f ns, view insertion %.3f ns, registers %.3f ns, top registers %.3f ns, offset %+.3f ns" \
+    puts [format "%s clk corner %s: pin %.3f ns, mean insertion %.3f ns, registers %.3f ns, top registers %.3f ns, offset %+.3f ns" \
       $inst $corner $pin_arrival [dict get $insertion $corner] $registers_at $top_mean \
       [expr {$registers_at - $top_mean}]]
   }
