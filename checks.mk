@@ -48,13 +48,14 @@ early-top: build/mlc_top/synth.v
 # each level, partition first because the top's levels check reads its run, then the project's
 # own checks on the final layouts. Every part runs, and the target fails if any of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
-.PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict
+.PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict layout-checks timing-checks
+.PHONY: lef-antenna clock-offset budget-check
 
 signoff: handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 -O signoff-top layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k timing-checks || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every part passed"; else echo "signoff: some part failed"; fi; \
 	exit $$status
 
@@ -64,7 +65,11 @@ signoff-bank: handoff
 signoff-top: handoff
 	signoff run signoff/mlc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-own-checks: probe four-state scan-shift flat-timing bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict
+# The layout checks read only the build, so they run beside the top's sign-off run, one at a
+# time. The timing checks read the sign-off runs' netlists and parasitics, so they come after.
+own-checks: layout-checks timing-checks
+layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna
+timing-checks: flat-timing clock-offset budget-check
 
 four-state:
 	bash scripts/four_state.sh
@@ -74,6 +79,18 @@ scan-shift: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# Mean register arrivals of both levels in every position, and the partition's budgets against
+# the top's paths, both in flat timing.
+clock-offset:
+	bash scripts/clock_offset.sh
+
+budget-check:
+	bash scripts/budget_check.sh
+
+# The abstract's antenna check, on the partition's LEF and on copies with one value removed.
+lef-antenna: $(BANK_VIEWS)
+	bash tests/antenna/lef_antenna_bad.sh
 
 bank-paths: $(BANK_SPEF) $(TOP_SPEF)
 	bash scripts/bank_paths.sh

@@ -23,8 +23,7 @@ sdc = ["flow/mlc_bank_lane/mlc_bank_lane.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # PORT BUDGETS
-# One set for all four positions: a top register 0.55 ns plus 0.80 ns of wire before an input,
-# and 0.80 ns of wire, 1.00 ns of sequencer logic and 0.40 ns of setup after an output.
+# One set for all four positions, from the top's worst paths in flat timing plus 0.2 ns.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -34,8 +33,50 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 1.35]
+input_ns = [0.0, 1.85]
 output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 2.15]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 2.15]
+output_ns = [0.0, 3.35]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.35]
+
+[[timing.port]]
+name = "rd_valid"
+modes = ["func"]
+output_ns = [0.0, 4.65]
+
+[[timing.port]]
+name = "lane_out_i*"
+modes = ["func"]
+output_ns = [0.0, 5.25]
+
+[[timing.port]]
+name = "lane_out_q*"
+modes = ["func"]
+output_ns = [0.0, 5.25]
+
+[[timing.port]]
+name = "lane_out_valid"
+modes = ["func"]
+output_ns = [0.0, 7.1]
 
 [[timing.port]]
 name = "*"

@@ -40,6 +40,7 @@ if {$::clock_tree_built} {
   puts $stream [format %.4f [mean_clock_arrival clk]]
   close $stream
 }
+
 write_timing_model -library_name mlc_bank_lane_$corner -cell_name mlc_bank_lane \
   $::env(VIEWS)/mlc_bank_lane_$corner.lib
 

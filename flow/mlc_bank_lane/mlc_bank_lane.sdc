@@ -53,25 +53,30 @@ if {$mode ne "view"} {
 set_load 0.020 [concat $outputs $scan_outputs]
 
 # PORT BUDGETS
-# Every port meets a register at the partition edge and another in the top's spine, so one
-# budget holds in all four positions. Delays count from the partition registers' mean clock
-# arrival, which the top's tree matches at its own registers.
-set top_launch 0.55             ;# clock-to-output of a top scan register at the slow corner, derated
-set top_wire 0.80               ;# about 1.6 mm of repeated wire from the spine to the farthest port edge
-set top_logic 1.00              ;# the sequencer's AND of the four lane_need and its address load
-set top_setup 0.40              ;# setup of a top scan register at the slow corner, derated
-set input_max [expr {$top_launch + $top_wire}]
-set output_max [expr {$top_wire + $top_logic + $top_setup}]
+# Delays count from the partition registers' mean clock arrival. Each group's maximum is the
+# top's worst over the four positions in flat timing, plus 0.2 ns for the clock offset between
+# the levels and for later builds of the top. Every minimum is 0, at or below the top's earliest arrival.
+set input_max [dict create write 1.85 read 2.15 lane 2.15 config 2.00 reset 2.35]
+set output_max [dict create rd_data 2.20 rd_valid 4.65 lane_need 3.35 lane_out 5.25 lane_out_valid 7.10]
 set scan_max [expr {0.4 * $core_period}]
 if {$mode eq "shift"} {
-  set input_max $scan_max
-  set output_max $scan_max
+  dict for {group delay} $input_max { dict set input_max $group $scan_max }
+  dict for {group delay} $output_max { dict set output_max $group $scan_max }
 }
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max $input_max $inputs
+set input_groups [dict create write $write_inputs read $read_inputs lane $lane_inputs config $config_inputs reset $reset_input]
+dict for {group ports} $input_groups {
+  set_input_delay {*}$outside -max [dict get $input_max $group] $ports
+}
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max $output_max $outputs
+
+set output_groups [dict create rd_data [get_ports {rd_data[*]}] rd_valid [get_ports rd_valid] \
+  lane_need [get_ports lane_need] lane_out [get_ports {lane_out_i[*] lane_out_q[*]}] \
+  lane_out_valid [get_ports lane_out_valid]]
+dict for {group ports} $output_groups {
+  set_output_delay {*}$outside -max [dict get $output_max $group] $ports
+}
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # SCAN PORTS
