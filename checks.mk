@@ -49,7 +49,7 @@ early-top: build/mlc_top/synth.v
 # own checks on the final layouts. Every part runs, and the target fails if any of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
 .PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict layout-checks timing-checks
-.PHONY: lef-antenna clock-offset budget-check
+.PHONY: lef-antenna clock-offset budget-check view-check
 
 signoff: handoff
 	@status=0; \
@@ -69,7 +69,7 @@ signoff-top: handoff
 # time. The timing checks read the sign-off runs' netlists and parasitics, so they come after.
 own-checks: layout-checks timing-checks
 layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna
-timing-checks: flat-timing clock-offset budget-check
+timing-checks: flat-timing clock-offset budget-check view-check
 
 four-state:
 	bash scripts/four_state.sh
@@ -87,6 +87,11 @@ clock-offset:
 
 budget-check:
 	bash scripts/budget_check.sh
+
+# Each level's timing views against its final netlist and parasitics, and the hand-off
+# constraints for the views read on them.
+view-check: $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds $(HANDOFF)/mlc_top/mlc_top.gds
+	bash scripts/view_check.sh
 
 # The abstract's antenna check, on the partition's LEF and on copies with one value removed.
 lef-antenna: $(BANK_VIEWS)
@@ -127,9 +132,9 @@ floorplan-top: $(TOP_RESULTS)/6_final.gds
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # PICTURES
-# The layout pictures in runs/ are drawn from each level's final GDS, the top's with the
-# partitions and their SRAMs merged in.
+# The layout pictures in runs/ are drawn from each level's GDS before fill, the top's with the
+# partitions and their SRAMs merged in, since fill would cover every wire.
 .PHONY: pictures
 pictures: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
-	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(BANK_RESULTS)/6_final.gds -rd png=runs/mlc_bank_lane_routed.png
-	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(TOP_RESULTS)/6_final.gds -rd png=runs/mlc_top_routed.png
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(BANK_RESULTS)/6_unfilled.gds -rd png=runs/mlc_bank_lane_routed.png
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(TOP_RESULTS)/6_unfilled.gds -rd png=runs/mlc_top_routed.png

@@ -25,16 +25,25 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # TIMING_VIEW selects the constraints' view mode, which leaves the clock port without a driver.
+# The view takes no port delays, so the budgets are read counting from the clock edge, without
+# a reference pin, which the derated checks below must replace.
+set tree_built $::clock_tree_built
+set ::clock_tree_built 0
 read_sdc [file join [file dirname [info script]] mlc_bank_lane.sdc]
+set ::clock_tree_built $tree_built
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 set_clock_latency -source 0 [all_clocks]
 
+# The view adds the parent's load to the load its clock-to-output arcs were timed with, so the
+# arcs are timed without the SDC's port loads.
+set_load 0 [all_outputs]
+
 # MEAN INSERTION
-# The view's max_clock_tree_path is the latest register, late-derated. The top's tree report
-# compares register means, so the mean goes beside the view.
+# The view's max_clock_tree_path is the latest register. The top's tree report compares
+# register means, so the mean goes beside the view.
 if {$::clock_tree_built} {
   set stream [open $::env(VIEWS)/mlc_bank_lane_$corner.insertion w]
   puts $stream [format %.4f [mean_clock_arrival clk]]
@@ -43,6 +52,11 @@ if {$::clock_tree_built} {
 
 write_timing_model -library_name mlc_bank_lane_$corner -cell_name mlc_bank_lane \
   $::env(VIEWS)/mlc_bank_lane_$corner.lib
+
+# write_timing_model leaves the SDC's derates out, and a parent derates the view's delays but
+# not its checks, so the setup and hold arcs take their derated margins.
+source [file join [file dirname [info script]] .. .. scripts view_check.tcl]
+derate_view_checks $::env(VIEWS)/mlc_bank_lane_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_bank_lane_bare.lef
