@@ -46,20 +46,22 @@ early-top: build/mlc_top/synth.v
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the sign-off command at
 # each level, partition first because the top's levels check reads its run, then the project's
-# own checks on the final layouts. Every part runs, and the target fails if any of them did.
+# own checks on the final layouts. The partition's sign-off run goes beside the top's build, and
+# the layout checks beside the top's sign-off run. Every part runs, and the target fails if any
+# of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
 .PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict layout-checks timing-checks
-.PHONY: lef-antenna clock-offset budget-check view-check
+.PHONY: lef-antenna clock-offset budget-check view-check fill-timing
 
-signoff: handoff
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-bank || status=1; \
+	$(MAKE) --no-print-directory -k -j2 -O signoff-bank handoff || status=1; \
 	$(MAKE) --no-print-directory -k -j2 -O signoff-top layout-checks || status=1; \
 	$(MAKE) --no-print-directory -k timing-checks || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every part passed"; else echo "signoff: some part failed"; fi; \
 	exit $$status
 
-signoff-bank: handoff
+signoff-bank: $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds
 	signoff run signoff/mlc_bank_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: handoff
@@ -68,7 +70,7 @@ signoff-top: handoff
 # The layout checks read only the build, so they run beside the top's sign-off run, one at a
 # time. The timing checks read the sign-off runs' netlists and parasitics, so they come after.
 own-checks: layout-checks timing-checks
-layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna
+layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna fill-timing
 timing-checks: flat-timing clock-offset budget-check view-check
 
 four-state:
@@ -92,6 +94,11 @@ budget-check:
 # constraints for the views read on them.
 view-check: $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds $(HANDOFF)/mlc_top/mlc_top.gds
 	bash scripts/view_check.sh
+
+# Each level timed with its metal fill added to the database as grounded shapes, which bounds
+# the floating fill's effect from above, against the same extraction without it.
+fill-timing: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS)
+	bash scripts/fill_timing.sh mlc_bank_lane && bash scripts/fill_timing.sh mlc_top
 
 # The abstract's antenna check, on the partition's LEF and on copies with one value removed.
 lef-antenna: $(BANK_VIEWS)

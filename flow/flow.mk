@@ -85,9 +85,10 @@ KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/handoff/extract.tcl flow/lib/layer_rc.tcl
 
+# The streamed GDS is then filled in its top cell, and only the filled GDS is 6_final.gds.
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers, $(8) setup slack that the ECO's check asks for, $(9)
-# antenna margin in percent for its diodes
+# antenna margin in percent for its diodes, $(10) design name, $(11) fill options
 define final_stage
 	rm -rf $(2)/6_* $(1)/eco
 	mkdir -p $(1)/eco
@@ -100,13 +101,22 @@ define final_stage
 	$(3) do-6_final.sdc do-6_report do-gds
 	ODB=$(2)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/final_check.tcl \
 	  > $(1)/eco/final_check.log 2>&1 || { tail -20 $(1)/eco/final_check.log; exit 1; }
+	mv $(2)/6_final.gds $(2)/6_unfilled.gds
+	klayout -zz -r flow/fill/fill.py -rd in=$(2)/6_unfilled.gds -rd out=$(2)/6_filled.gds -rd top=$(10) \
+	  $(11) > $(1)/eco/fill.log 2>&1 || { tail -20 $(1)/eco/fill.log; exit 1; }
+	mv $(2)/6_filled.gds $(2)/6_final.gds
 endef
 
-$(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_FLOW)/mlc_bank_lane.sdc $(ECO_INPUTS) FORCE
+# The partition's TopMetal2 fill keeps clear of the band where the top's straps cross it.
+include flow/mlc_top/straps.mk
+BANK_FILL = -rd band_layer=TopMetal2 -rd band_pitch=$(TOP_STRAP_PITCH) \
+  -rd band_start=$(word 1,$(TOP_STRAP_BAND)) -rd band_height=$(word 2,$(TOP_STRAP_BAND))
+
+$(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_FLOW)/mlc_bank_lane.sdc $(ECO_INPUTS) flow/fill/fill.py flow/mlc_top/straps.mk FORCE
 	$(stamp)
 
 $(BANK_RESULTS)/6_final.gds: $(BANK)/final.stamp
-	$(call final_stage,$(BANK),$(BANK_RESULTS),$(BANK_ORFS),$(BANK_FLOW)/mlc_bank_lane.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib,flow/lib/route_layers.tcl,0.0,0)
+	$(call final_stage,$(BANK),$(BANK_RESULTS),$(BANK_ORFS),$(BANK_FLOW)/mlc_bank_lane.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib,flow/lib/route_layers.tcl,0.0,0,mlc_bank_lane,$(BANK_FILL))
 
 # VIEWS
 # Parasitics and timing views come from the routed database, one corner a session: with
@@ -117,7 +127,7 @@ BANK_CORNERS = slow typ fast
 BANK_SPEF = $(foreach corner,$(BANK_CORNERS),$(BANK)/abstract/mlc_bank_lane_$(corner).spef)
 BANK_VIEWS = $(addprefix $(BANK)/abstract/mlc_bank_lane,.lef _slow.lib _typ.lib _fast.lib)
 
-$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl FORCE
+$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl scripts/view_check.tcl FORCE
 	$(stamp)
 
 $(BANK_SPEF) $(BANK_VIEWS) &: $(BANK)/abstract.stamp
@@ -140,7 +150,7 @@ TOP = build/mlc_top
 TOP_FLOW = flow/mlc_top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP)
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/mlc_top/base
-TOP_SETUP = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.mk $(TOP_FLOW)/mlc_top.sdc $(FLOW_LIB)
+TOP_SETUP = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.mk $(TOP_FLOW)/straps.mk $(TOP_FLOW)/mlc_top.sdc $(FLOW_LIB)
 
 $(TOP)/synth.stamp: $(RTL) $(TOP_SETUP) $(TOP_FLOW)/synth.tcl FORCE
 	$(stamp)
@@ -186,17 +196,17 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 
 # The top's GDS takes the partition's own, SRAMs included, and its ECO times the partitions
 # by their final views.
-$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/mlc_top.sdc $(ECO_INPUTS) FORCE
+$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/mlc_top.sdc $(ECO_INPUTS) flow/fill/fill.py FORCE
 	$(stamp)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp
-	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5)
+	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5,mlc_top,)
 
 # TOP VIEWS
 TOP_SPEF = $(foreach corner,$(BANK_CORNERS),$(TOP)/abstract/mlc_top_$(corner).spef)
 TOP_VIEWS = $(addprefix $(TOP)/abstract/mlc_top,.lef _slow.lib _typ.lib _fast.lib)
 
-$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl FORCE
+$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl scripts/view_check.tcl FORCE
 	$(stamp)
 
 $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
@@ -217,7 +227,9 @@ $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
 
 # HAND-OFF
 # Each level's GDS, abstract, timing views, netlist and parasitics for each corner, and its
-# constraints for each mode, written out resolved so that they stand alone.
+# constraints for each mode, written out resolved so that they stand alone: one set for the
+# netlist, and one a corner for the timing view, with the reference pins turned into figures.
+# $(4), $(5) and $(6) are the slow, typical and fast Liberty.
 HANDOFF = build/handoff
 
 define handoff_level
@@ -228,15 +240,20 @@ define handoff_level
 	for corner in $(BANK_CORNERS); do cp $(3)/$(1)_$$corner.spef $(HANDOFF)/$(1)/; done
 	for mode in func shift; do \
 	  sdc=flow/$(1)/$(1).sdc; [ ! -f flow/$(1)/$(1)_$$mode.sdc ] || sdc="$$sdc flow/$(1)/$(1)_$$mode.sdc"; \
-	  LIBERTY="$(4)" ODB=$(2)/6_final.odb SPEF=$(3)/$(1)_slow.spef MODE=$$mode SDC="$$sdc" \
-	    OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc openroad -no_init -no_splash -exit flow/handoff/constraints.tcl \
-	    > $(HANDOFF)/$(1)/$$mode.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/$$mode.log; exit 1; }; \
-	  rm $(HANDOFF)/$(1)/$$mode.log; \
+	  for corner in $(BANK_CORNERS); do \
+	    case $$corner in slow) libs="$(4)" ;; typ) libs="$(5)" ;; fast) libs="$(6)" ;; esac; \
+	    out=; [ $$corner != slow ] || out=$(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	    LIBERTY="$$libs" ODB=$(2)/6_final.odb SPEF=$(3)/$(1)_$$corner.spef MODE=$$mode CORNER=$$corner SDC="$$sdc" \
+	      OUT=$$out VIEW_OUT=$(HANDOFF)/$(1)/$(1)_$${mode}_$${corner}_view.sdc \
+	      openroad -no_init -no_splash -exit flow/handoff/constraints.tcl \
+	      > $(HANDOFF)/$(1)/$$mode.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/$$mode.log; exit 1; }; \
+	    rm $(HANDOFF)/$(1)/$$mode.log; \
+	  done; \
 	done
 endef
 
 $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds: $(BANK_VIEWS) $(BANK_SPEF) flow/handoff/constraints.tcl
-	$(call handoff_level,mlc_bank_lane,$(BANK_RESULTS),$(BANK)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib)
+	$(call handoff_level,mlc_bank_lane,$(BANK_RESULTS),$(BANK)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib)
 
 $(HANDOFF)/mlc_top/mlc_top.gds: $(TOP_VIEWS) $(TOP_SPEF) flow/handoff/constraints.tcl
-	$(call handoff_level,mlc_top,$(TOP_RESULTS),$(TOP)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib)
+	$(call handoff_level,mlc_top,$(TOP_RESULTS),$(TOP)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(BANK)/abstract/mlc_bank_lane_typ.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib)

@@ -8,9 +8,10 @@ odb = "build/mlc_top/results/ihp-sg13g2/mlc_top/base/6_final.odb"
 gds = "build/mlc_top/results/ihp-sg13g2/mlc_top/base/6_final.gds"
 
 # DECKS
-# The kit's extra rules are left out, as a release of over 10,000 cells leaves them out.
+# The kit's whole deck, extra rules included, and its density rules on the filled GDS.
 [decks]
-extra_rules = false
+extra_rules = true
+density = true
 
 [[mode]]
 name = "func"

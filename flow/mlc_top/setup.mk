@@ -1,3 +1,5 @@
+include $(BLOCK_DIR)/straps.mk
+
 # CORNERS
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
