@@ -98,7 +98,7 @@ view-check: $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds $(HANDOFF)/mlc_top/mlc_to
 # Each level timed with its metal fill added to the database as grounded shapes, which bounds
 # the floating fill's effect from above, against the same extraction without it.
 fill-timing: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS)
-	bash scripts/fill_timing.sh mlc_bank_lane && bash scripts/fill_timing.sh mlc_top
+	status=0; for level in mlc_bank_lane mlc_top; do bash scripts/fill_timing.sh $$level || status=1; done; exit $$status
 
 # The abstract's antenna check, on the partition's LEF and on copies with one value removed.
 lef-antenna: $(BANK_VIEWS)

@@ -276,12 +276,18 @@ proc run {} {
     set top_pdn [file_text [need_file $root/flow/mlc_top/pdn.tcl "top grid script"]]
     set top_floorplan [file_text [need_file $root/flow/mlc_top/floorplan.tcl "top floorplan script"]]
     namespace eval ::top_grid {}
-    foreach name {strap_width strap_spacing strap_pitch} {
+    foreach name {strap_width strap_spacing} {
       if {![regexp -line "^set $name (\[0-9.\]+)" $top_pdn -> value]} {
         error "flow/mlc_top/pdn.tcl sets no $name"
       }
       set ::top_grid::$name $value
     }
+    set straps [file_text [need_file $root/flow/mlc_top/straps.mk "top strap settings"]]
+    if {![regexp -line {^set strap_pitch \$::env\(TOP_STRAP_PITCH\)$} $top_pdn]
+        || ![regexp -line {^export TOP_STRAP_PITCH = ([0-9.]+)$} $straps -> value]} {
+      error "flow/mlc_top/pdn.tcl takes no strap_pitch from TOP_STRAP_PITCH in flow/mlc_top/straps.mk"
+    }
+    set ::top_grid::strap_pitch $value
     if {![regexp -line {^set channel_height ([0-9.]+)} $top_floorplan -> channel_height]} {
       error "flow/mlc_top/floorplan.tcl sets no channel_height"
     }
