@@ -4,8 +4,8 @@ Lacombe-MLC integration notes
 
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
-needs to place and time it. Every figure comes from run record 16 at commit 31c1db9, the
-closing run, unless a row names another source. Function, ports and registers are in the
+needs to place and time it. Every figure comes from run record 17 at commit 5e3bf27, the
+closing run, unless a row, a caption or a paragraph names another source. Function, ports and registers are in the
 Specification and the Interface document.
 
 
@@ -14,7 +14,9 @@ Partition abstract
 
 The partition is a ``CLASS BLOCK`` macro of 1,636.32 x 1,610.28 um. Its abstract LEF is
 written by ``write_abstract_lef -bloat_occupied_layers`` from the final database, so each
-layer that the partition uses is one obstruction over the whole outline.
+layer that the partition uses is one obstruction over the whole outline. A script then writes
+each pin's antenna areas into it from the same database and reads them back before the LEF is
+put in place (``flow/handoff/lef_antenna.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -29,15 +31,20 @@ layer that the partition uses is one obstruction over the whole outline.
        the logic band, bus by bus, ``clk`` in the middle of the row
    * - Obstructions
      - Metal1 to Metal5 and TopMetal1, each over the whole outline
+   * - Antenna data
+     - on every signal pin: ``ANTENNAGATEAREA`` (the gate area that the pin's net reaches inside,
+       187 inputs), ``ANTENNADIFFAREA`` (drivers and diodes on the net, 103 outputs and the inputs
+       with a diode), and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer
    * - Supply pins
      - ``VDD`` and ``VSS`` as TopMetal1 straps, 4.0 um wide at a 37.8 um pitch, running
        north to south over the whole outline
    * - Free for the parent
-     - TopMetal2 only
+     - TopMetal2, in one 26 um band a 78.48 um pitch (Fill and density); the rest of TopMetal2
+       holds the partition's fill, in its GDS only
 
 The parent joins the supply pins by vias where its TopMetal2 straps cross them. ``mlc_top``
-runs TopMetal2 straps of 10.0 um at a 75.6 um pitch east to west over the whole die, so each
-partition strap is fed at every crossing. No top signal crosses a partition: signals run in
+runs pairs of TopMetal2 straps of 10.0 um at a 78.48 um pitch east to west over the whole die,
+so each partition strap is fed at every crossing. No top signal crosses a partition: signals run in
 the spine and the two channels only.
 
 .. list-table:: Placements in ``mlc_top``
@@ -73,109 +80,91 @@ east output bus (east) with their repeaters. The die is 3,672.96 x 3,258.36 um.
 Clocking at the boundary
 ========================
 
-The partition's ``clk`` insertion delay is read from its timing view, and the top's tree
-meets each partition's ``clk`` pin early by that much, so that the partition registers and the
-top's registers see the edge together. The views are written one corner a session from an SDC
-without a driver on ``clk``.
+The top's tree builder reads the partition's insertion delay (``max_clock_tree_path`` of
+``clk``) from its timing view and clocks each partition's ``clk`` pin early by that much.
+Beside each view the partition writes its registers' mean insertion, and the tree step's report
+adds that to the pin's arrival on placement parasitics. Both are estimates. The offset that
+counts is measured on the routed, extracted design by ``scripts/clock_offset.sh``, in flat
+timing with each partition's SPEF at its instance, as register mean against register mean (SRAMs
+left out, arrivals as the midpoint of early and late).
 
-.. list-table:: Partition insertion delay (``max_clock_tree_path`` of ``clk`` in each view)
+.. list-table:: Register clock arrivals in flat timing, functional mode (run record 17)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 22 13 13 13 13 13 13
 
-   * - 
-     - Slow
-     - Typical
-     - Fast
-   * - Insertion
-     - 2.109 ns
-     - 1.352 ns
-     - 0.939 ns
-
-The top's tree step reports, for each position, the arrival at the partition pin, the
-registers' arrival behind it (pin plus view insertion) and the offset against the top
-registers' mean arrival.
-
-.. list-table:: Partition clock against the top's registers, placement parasitics after the tree (top mean 3.371 ns slow, 1.652 ns fast)
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - Position
-     - Pin, slow
-     - Registers, slow
+   * - Registers
+     - Mean, slow
+     - Range, slow
      - Offset, slow
-     - Pin, fast
-     - Registers, fast
+     - Mean, fast
+     - Range, fast
      - Offset, fast
+   * - top, 1,972 registers
+     - 3.231
+     - 3.104 to 3.311
+     -
+     - 1.439
+     - 1.375 to 1.494
+     -
    * - ``u_bank_lane0``
-     - 1.521 ns
-     - 3.630 ns
-     - +0.259 ns
-     - 0.977 ns
-     - 1.915 ns
-     - +0.263 ns
+     - 3.119
+     - 2.926 to 3.374
+     - -0.112
+     - 1.450
+     - 1.367 to 1.560
+     - +0.011
    * - ``u_bank_lane1``
-     - 1.519 ns
-     - 3.627 ns
-     - +0.256 ns
-     - 0.974 ns
-     - 1.913 ns
-     - +0.261 ns
+     - 3.086
+     - 2.892 to 3.340
+     - -0.146
+     - 1.425
+     - 1.342 to 1.535
+     - -0.014
    * - ``u_bank_lane2``
-     - 1.524 ns
-     - 3.633 ns
-     - +0.262 ns
-     - 0.979 ns
-     - 1.918 ns
-     - +0.266 ns
+     - 3.072
+     - 2.878 to 3.327
+     - -0.159
+     - 1.422
+     - 1.339 to 1.532
+     - -0.017
    * - ``u_bank_lane3``
-     - 1.521 ns
-     - 3.630 ns
-     - +0.259 ns
-     - 0.977 ns
-     - 1.915 ns
-     - +0.263 ns
+     - 3.087
+     - 2.894 to 3.342
+     - -0.144
+     - 1.433
+     - 1.350 to 1.543
+     - -0.006
 
-The partition registers see the edge about 0.26 ns (slow) and 0.26 ns (fast) after the top's
-registers in every position, the same in all four within 6 ps. The tree step aims at no
-offset, and these are the figures it reached. A late partition clock helps setup into the
-partition and costs setup out of it. Sign-off and flat timing of the routed design time it in
-full (Port budgets, below).
+The offset is the partition mean less the top's mean. We hold it within 0.174 ns (2% of the
+period, which is also sign-off's window for registers on port paths around the mean), and every
+position meets that at both corners. The offsets of the slow and fast corners differ in sign,
+so no single target at the tree step would zero both, and the tree step is left as it is. The
+spread over the four positions is 0.047 ns at slow and 0.028 ns at fast.
+
+A late partition clock is a late launch for a path out of the partition and a late capture
+for a path into it. So it gives setup out of the partition and costs hold into it. It does not
+touch hold on a path launched inside the partition, such as stage 5 of a read (Bank path
+delays).
 
 
 Port budgets
 ============
 
-Every partition port meets a register at the partition's edge and another in the top's spine,
-so one set of budgets holds in all four positions. The budgets count from the partition
-registers' mean clock arrival, which the top's tree matches at its own registers, so the
-partition's clock latency is already inside them.
+Every partition port meets a register at the partition's edge, so one set of budgets holds in
+all four positions. The budgets count from the partition registers' mean clock arrival. Each
+group's maximum is the top's worst need over the four positions in flat timing, plus 0.2 ns for
+the offset between the levels and for later builds of the top, rounded up to 0.05 ns. The top's
+needs were measured on run 16's routed design, where the plan's single budget (1.35 ns before an
+input, 2.2 ns after an output) fell short by up to 0.80 ns on inputs (``rst_n``) and 4.70 ns on
+outputs (``lane_out_valid``, which feeds up to 5 ns of merge logic in the top). Every minimum
+is 0. The top's earliest arrival at an input is the crossbar's ``lane_in_valid`` register at the
+port edge, 0.137 to 0.143 ns of clock-to-output and wire after its clock in run 16, which was
+0.028 to 0.047 ns after the partition registers' mean at the fast corner, early-derated (0.067
+to 0.082 ns in run 17, below).
 
-.. list-table:: Derivation at the slow corner (derated)
+.. list-table:: Budgets by port group, functional mode (8.695 ns)
    :header-rows: 1
-   :widths: 50 25 25
-
-   * - Term
-     - Input (ns)
-     - Output (ns)
-   * - top scan register clock-to-output
-     - 0.55
-     -
-   * - spine wire to the farthest port edge, about 1.6 mm repeated
-     - 0.80
-     - 0.80
-   * - sequencer logic (the AND of four ``lane_need`` and the address load)
-     -
-     - 1.00
-   * - top scan register setup
-     -
-     - 0.40
-   * - budget outside the partition
-     - 1.35
-     - 2.20
-
-.. list-table:: Budgets by port group (functional mode, 8.695 ns)
-   :header-rows: 1
-   :widths: 24 46 15 15
+   :widths: 20 44 18 18
 
    * - Group
      - Ports
@@ -183,44 +172,99 @@ partition's clock latency is already inside them.
      - Output max (ns)
    * - write
      - ``wr_en``, ``wr_buf``, ``wr_half``, ``wr_addr``, ``wr_data``
-     - 1.35
+     - 1.85
      -
    * - read
-     - ``rd_en``, ``rd_buf``, ``rd_half``, ``rd_addr``; ``rd_valid``, ``rd_data``
-     - 1.35
+     - ``rd_en``, ``rd_buf``, ``rd_half``, ``rd_addr``
+     - 2.15
+     -
+   * - read data
+     - ``rd_data``
+     -
      - 2.20
+   * - read valid
+     - ``rd_valid``
+     -
+     - 4.65
    * - lane in
      - ``lane_in_valid``, ``lane_in_pulse``, ``lane_in_data``, ``lane_hold``, ``lane_pair``
-     - 1.35
+     - 2.15
      -
+   * - lane need
+     - ``lane_need``
+     -
+     - 3.35
    * - lane out
-     - ``lane_need``, ``lane_out_valid``, ``lane_out_i``, ``lane_out_q``
+     - ``lane_out_i``, ``lane_out_q``
      -
-     - 2.20
+     - 5.25
+   * - lane out valid
+     - ``lane_out_valid``
+     -
+     - 7.10
    * - configuration
      - ``cfg_en``, ``cfg_addr``, ``cfg_data``
-     - 1.35
+     - 2.00
      -
    * - reset
      - ``rst_n`` (recovery and removal at ``reset_stage``)
-     - 1.35
+     - 2.35
      -
    * - scan
      - ``scan_en``, ``scan_in``; ``scan_out``
      - 3.48 (40%)
      - 3.48 (40%)
 
-Minimum delays are 0 on every port. In the ``shift`` mode (40 ns) every port has 40% of the
-period. Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF. The budgets stand in
-``flow/mlc_bank_lane/mlc_bank_lane.sdc``, and the hand-off writes them out resolved for each
-mode (``build/handoff/mlc_bank_lane/mlc_bank_lane_func.sdc`` and ``_shift.sdc``).
+In the ``shift`` mode (40 ns) every port has 40% of the period. Inputs are driven by
+``sg13g2_buf_4`` and outputs see 20 fF. The budgets stand in
+``flow/mlc_bank_lane/mlc_bank_lane.sdc``, and the sign-off configuration holds each group to
+them. The output maximum and the input minimum are what protect a later change of the
+partition alone, since flat timing judges only one build of both levels.
 
-The budgets are checked twice. The top's sign-off times each partition by its timing view
-against these budgets (worst setup 0.328 ns at the slow corner and hold 0.095 ns at the fast
-corner over the whole top, every port item passed), and flat timing times the paths that cross
-each boundary through the partitions' own netlists and parasitics:
+``scripts/budget_check.sh`` holds the budgets against the design. At each partition port and
+position it takes the top-side arrival (inputs) and required time (outputs) from flat timing,
+counted from that position's partition register mean, at the slow corner for the maxima and the
+fast corner for the minima, and fails on a negative margin. Inputs are read at the first leaf
+pin inside the partition and outputs at the output buffer, since OpenSTA gives a hierarchical
+pin no timing. That leaves out the few microns of wire between the port and that pin.
 
-.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns)
+.. list-table:: Budget check, worst margin and port group by position (run record 17)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Position
+     - Input max, slow
+     - Output max, slow
+     - Input min, fast
+     - Output min, fast
+   * - ``u_bank_lane0``
+     - 0.182 ``wr_data[*]``
+     - 0.373 ``lane_need``
+     - 0.072 ``lane_in_valid``
+     - 0.096 ``rd_data[*]``
+   * - ``u_bank_lane1``
+     - 0.141 ``wr_data[*]``
+     - 0.333 ``rd_valid``
+     - 0.082 ``lane_in_valid``
+     - 0.083 ``rd_data[*]``
+   * - ``u_bank_lane2``
+     - 0.147 ``cfg_addr[*]``
+     - 0.188 ``lane_out_i[*]``
+     - 0.070 ``lane_in_valid``
+     - 0.089 ``rd_data[*]``
+   * - ``u_bank_lane3``
+     - 0.148 ``cfg_addr[*]``
+     - 0.045 ``lane_out_q[*]``
+     - 0.067 ``lane_in_valid``
+     - 0.102 ``rd_data[*]``
+
+The least margin is 0.045 ns, on ``lane_out_q`` of ``u_bank_lane3``. With every budget 0.5 ns
+tighter (``--tighter``) the check fails in every position (run 16's design).
+
+The top's sign-off times each partition by its timing view, and flat timing times the paths
+that cross each boundary through the partitions' own netlists and parasitics:
+
+.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 17)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -230,29 +274,28 @@ each boundary through the partitions' own netlists and parasitics:
      - Hold into
      - Hold out of
    * - ``u_bank_lane0``
-     - 1.552
-     - 2.050
-     - 0.219
-     - 0.220
+     - 2.521
+     - 2.235
+     - 0.245
+     - 0.190
    * - ``u_bank_lane1``
-     - 1.573
-     - 2.048
-     - 0.236
-     - 0.223
+     - 2.604
+     - 2.328
+     - 0.273
+     - 0.194
    * - ``u_bank_lane2``
-     - 0.956
-     - 0.325
-     - 0.321
-     - 0.210
+     - 1.954
+     - 0.982
+     - 0.339
+     - 0.191
    * - ``u_bank_lane3``
-     - 0.701
-     - 0.441
-     - 0.318
-     - 0.209
+     - 1.704
+     - 0.590
+     - 0.337
+     - 0.190
 
-Every position meets both checks with the same budgets. Setup is at the slow corner and hold at
-the fast corner. In the ``shift`` mode flat timing leaves at least 7.360 ns of setup and
-0.209 ns of hold across every boundary.
+Setup is at the slow corner and hold at the fast corner. In the ``shift`` mode flat timing
+leaves at least 7.370 ns of setup and 0.061 ns of hold over the whole design.
 
 
 Bank path delays
@@ -267,8 +310,10 @@ and hold at the fast corner, and writes its full report into the build folder
 (``build/own_checks/bank_paths/final/report.txt``); the closing run's report is not committed.
 Arrival is counted from the source clock edge, so it holds the launch clock's latency. Wire is
 the whole routed length of every net on the stage's worst path, other branches of a net included.
+The single-bank table and the paragraph after it are from run record 16, and the table of every
+position and bank from run record 17.
 
-.. list-table:: Read of ``u_bank_lane0/u_sram2`` (south-west macro; address pins about 1,630 um from the port edge by the Specification's estimate, Floorplan, Partition)
+.. list-table:: Read of ``u_bank_lane0/u_sram2`` in run record 16 (south-west macro; address pins about 1,630 um from the port edge by the Specification's estimate, Floorplan, Partition)
    :header-rows: 1
    :widths: 5 22 37 10 10 8 8
 
@@ -339,7 +384,7 @@ not follow the bank's distance, since each capture register stands in front of i
 (32 to 46 um of wire). Stage 4 carries the distance back to the port edge with a whole cycle
 for it. So the farthest bank makes the read with the same seven stages as the nearest.
 
-.. list-table:: Every position and bank (worst stage of the read and of the write)
+.. list-table:: Every position and bank (worst stage of the read and of the write, run record 17)
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -351,34 +396,36 @@ for it. So the farthest bank makes the read with the same seven stages as the ne
      - Write hold (ns)
    * - ``u_bank_lane0``
      - 4
-     - 1.865
-     - 0.220
-     - 5.285
-     - 0.219
+     - 1.851
+     - 0.190
+     - 5.182
+     - 0.221
    * - ``u_bank_lane1``
      - 4
-     - 1.870
-     - 0.223
-     - 5.263
-     - 0.221
+     - 1.858
+     - 0.194
+     - 5.136
+     - 0.224
    * - ``u_bank_lane2``
      - 4
-     - 1.874
-     - 0.210
-     - 5.500
-     - 0.222
+     - 1.859
+     - 0.191
+     - 5.418
+     - 0.224
    * - ``u_bank_lane3``
      - 4
-     - 1.870
-     - 0.209
-     - 5.502
-     - 0.221
+     - 1.857
+     - 0.190
+     - 5.427
+     - 0.223
 
-The tightest hold of every read is stage 5, where the partition's clock arrives about
-0.26 ns after the top's (Clocking at the boundary). The write runs in four stages
+The tightest hold of every read is stage 5, from the partition's ``rd_data`` register to the
+top's ``u_crossbar/input_data``. Its data path is short (clock-to-output, the output buffer
+and two crossbar gates, about 0.29 ns at the fast corner), and the top's capture clock arrives
+after the partition's launch under the early and late derates. The write runs in four stages
 (``u_write_dist`` to the port registers ``wr_data_q`` and ``wr_addr_q``, then on to ``A_DIN``
-and ``A_ADDR``); over every position and bank its least setup is 5.263 ns and its least hold
-0.219 ns.
+and ``A_ADDR``); over every position and bank its least setup is 5.136 ns and its least hold
+0.221 ns.
 
 
 Scan and test
@@ -390,7 +437,7 @@ chains are the top's chains ``4j`` to ``4j+3``, each from the top's ``scan_in`` 
 the partition's ``scan_in``/``scan_out`` ports to the top's ``scan_out`` pin, and two more
 chains hold the top's own flops.
 
-.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 16)
+.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 17)
    :header-rows: 1
    :widths: 22 18 14 46
 
@@ -434,7 +481,7 @@ TopMetal2 straps join them by vias at every crossing and are fed at both ends on
 east die edges. The static drop limit of 3% a rail (Specification, Power) is shared, 2% inside
 the partition (fed at the crossings) and 1% at the top, since the two add.
 
-.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 16)
+.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 17)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -443,19 +490,138 @@ the partition (fed at the crossings) and 1% at the top, since the two add.
      - Worst VSS drop
      - Share
    * - ``mlc_bank_lane``
-     - 3.80 mV (0.316%)
-     - 3.29 mV (0.274%)
+     - 3.81 mV (0.317%)
+     - 3.28 mV (0.273%)
      - 2%
    * - ``mlc_top``
-     - 9.24 mV (0.770%)
-     - 10.47 mV (0.872%)
+     - 10.03 mV (0.836%)
+     - 10.90 mV (0.908%)
      - 1%
 
-The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.1 mW
-a partition and 542.8 mW for the block, which is well above the workload's figure and so
+The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.0 mW
+a partition and 542.3 mW for the block, which is well above the workload's figure and so
 gives margin. Sign-off's power figure from the workload run's activity on the final netlists
-is 43.8 mW for one partition and 202.4 mW for the top with its four
+is 43.7 mW for one partition and 202.3 mW for the top with its four
 partitions.
+
+
+Fill and density
+================
+
+Both levels are filled after streaming, in the design's own top cell, by
+``flow/fill/fill.py``: Metal1 to Metal5, TopMetal1 and TopMetal2 in tiles of the kit's fill
+sizes (datatype 22), and Activ and GatPoly fill outside the standard-cell rows. Fill keeps the
+kit's spacing to every drawn shape of its layer, stays out of each kit SRAM on the layers that
+the SRAM draws, and keeps its own spacing from the outline, so that a parent's fill may abut
+it. The top fills around its partitions, which carry their own fill, and fills TopMetal2 over
+them only where the partition leaves it free. The databases hold no fill. The sign-off
+command's drc check runs the kit's main deck, its extra rules and its density deck on the
+filled GDS at both levels.
+
+.. list-table:: Global density after fill (sign-off density deck, run record 17)
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Layer
+     - Partition
+     - Top
+     - Limit
+     - Note
+   * - Activ
+     - 35.94%
+     - 35.43%
+     - 35 to 55%
+     - cells' own Activ, fill outside the rows
+   * - GatPoly
+     - 23.67%
+     - 24.40%
+     - at least 15%
+     -
+   * - Metal1
+     - 45.74%
+     - 46.50%
+     - 35 to 60%
+     -
+   * - Metal2
+     - 40.92%
+     - 41.45%
+     - 35 to 60%
+     -
+   * - Metal3
+     - 40.01%
+     - 40.60%
+     - 35 to 60%
+     -
+   * - Metal4
+     - 48.32%
+     - 48.17%
+     - 35 to 60%
+     -
+   * - Metal5
+     - 54.44%
+     - 55.65%
+     - 35 to 60%
+     -
+   * - TopMetal1
+     - 49.76%
+     - 49.62%
+     - 25 to 70%
+     -
+   * - TopMetal2
+     - 28.52%
+     - 53.32%
+     - 25 to 70%
+     - partition: fill outside the straps' bands; top: straps and fill
+
+The top's TopMetal2 straps are 10 um wide in pairs at a 78.48 um pitch. The northern
+partitions stand exactly 21 pitches above the southern ones, so the straps cross every
+partition in the same band, 26 um a pitch from 41.58 um up in the partition's coordinates. The
+partition's TopMetal2 fill keeps 4.9 um clear of that band, and the top's floorplan stops if
+the straps leave it. Any parent that places the partition again must keep its TopMetal2 straps
+inside those bands.
+
+The fill changes the wires' capacitance, and the extraction does not see it.
+``scripts/fill_timing.sh`` bounds the effect from above: it adds the metal fill to a scratch
+copy of the final database as grounded shapes on ``VSS`` and times the level again with the
+same extraction. Floating fill couples less than grounded fill, so the true loss lies between
+zero and this bound.
+
+.. list-table:: Fill timing bound (``scripts/fill_timing.sh``, run record 17, ns)
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - Level
+     - Setup, no fill
+     - Setup, grounded fill
+     - Hold, no fill
+     - Hold, grounded fill
+   * - ``mlc_bank_lane``
+     - +0.084
+     - -0.324
+     - +0.058
+     - +0.066
+   * - ``mlc_top``
+     - +0.136
+     - -0.249
+     - +0.085
+     - +0.080
+
+The setup bound is larger than the margin at both levels, so this check fails and stands open.
+The hold loss is a few picoseconds. OpenROAD's extraction has no model of floating fill, and
+keeping fill off the wires of the layers above and below (tried on run 16's partition) left
+Metal1 to Metal4 at 24 to 34% against the kit's 35%.
+
+What a parent must still do:
+
+- Fill its own area and check density across the block's edge. The block's fill keeps its
+  spacing from the outline, and windows that straddle the edge are the parent's to judge.
+- Add the seal ring and the chip's own fill, and run the kit's density deck on the chip.
+
+What a parent must not do:
+
+- Fill, route or place inside the block's outline. The abstracts obstruct Metal1 to TopMetal1
+  over the whole outline, and the partition's TopMetal2 fill, outside the straps' bands, is in
+  its GDS only (the partition's LEF does not obstruct TopMetal2).
 
 
 Hand-off views
@@ -487,7 +653,8 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
      - ``mlc_bank_lane_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - ``make views-bank`` (``flow/handoff/extract.tcl``)
    * - partition constraints
-     - ``mlc_bank_lane_func.sdc``, ``mlc_bank_lane_shift.sdc``
+     - ``mlc_bank_lane_func.sdc``, ``mlc_bank_lane_shift.sdc`` (with the netlist);
+       ``mlc_bank_lane_MODE_CORNER_view.sdc`` (with the timing view of that corner)
      - ``make handoff`` (``flow/handoff/constraints.tcl``)
    * - top GDS
      - ``mlc_top.gds`` (partitions and SRAMs merged)
@@ -499,24 +666,99 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
      - ``mlc_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - ``make views-top``
    * - top constraints
-     - ``mlc_top_func.sdc``, ``mlc_top_shift.sdc``
+     - ``mlc_top_func.sdc``, ``mlc_top_shift.sdc`` (with the netlist);
+       ``mlc_top_MODE_CORNER_view.sdc`` (with the timing view)
      - ``make handoff``
    * - top abstract and timing
      - ``mlc_top.lef``, ``mlc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``make views-top``
 
+The constraints for the netlist name internal register clock pins as the reference of each port
+delay (the mean clock arrival, as the budgets count it). Those for a view give each delay from
+the clock edge with that corner's mean arrival added, name ports only, and leave out the
+exceptions between internal registers, which a view does not hold. The mean is stated in the
+file's first line.
+
+Timing views
+------------
+
+The timing views are written with ``write_timing_model``, one corner a session, from an SDC
+without a driver on the clocks. That command leaves the SDC's derates out of the model. A
+parent derates the view's delay arcs itself but not its setup and hold arcs, so the view step
+rewrites the check arcs with their derated margins (5% early and late, cells and nets, as the
+SDC sets them) and leaves the delay arcs underated, for the parent's derate. Outputs are timed
+unloaded, since the view adds the parent's load to the load its arcs were timed with. The top's
+``max_clock_tree_path`` and ``min_clock_tree_path`` are restated to its latest and earliest
+register, partitions included, because the tool ends them at the partition pins.
+
+``scripts/view_check.sh`` reads each view back and times the level's final netlist with its
+SPEF of the same corner (the top with its partitions by their views): setup and hold at every
+input, clock-to-output at every output at the SDC's 20 fF, and the clock tree paths against
+the registers' arrivals. It fails on any difference over 20 ps, and on a view with one arc
+moved by 0.1 ns (``--fault shifted-arc``). On run 16's views it found the three faults that the
+view step now corrects: clock-to-output up to 0.10 ns pessimistic from the doubled load, check
+arcs up to 0.62 ns optimistic on ``scan_en`` (0.13 ns on functional inputs) for want of
+derates, and the top's clock tree paths 0.94 ns short.
+
+.. list-table:: Largest difference, view less netlist (``scripts/view_check.sh``, run record 17, ns)
+   :header-rows: 1
+   :widths: 22 16 16 16 15 15
+
+   * - Level and corner
+     - Setup
+     - Hold
+     - Clock to output
+     - Tree max
+     - Tree min
+   * - ``mlc_bank_lane`` slow
+     - +0.0000
+     - +0.0000
+     - -0.0053
+     - +0.0000
+     - +0.0000
+   * - ``mlc_bank_lane`` typ
+     - +0.0000
+     - +0.0000
+     - -0.0071
+     - +0.0000
+     - +0.0000
+   * - ``mlc_bank_lane`` fast
+     - +0.0000
+     - +0.0000
+     - -0.0080
+     - +0.0000
+     - +0.0000
+   * - ``mlc_top`` slow
+     - +0.0000
+     - +0.0000
+     - -0.0025
+     - +0.0000
+     - +0.0000
+   * - ``mlc_top`` typ
+     - +0.0000
+     - +0.0000
+     - -0.0028
+     - +0.0000
+     - +0.0000
+   * - ``mlc_top`` fast
+     - +0.0000
+     - +0.0000
+     - -0.0037
+     - +0.0000
+     - +0.0000
+
+Setup and hold match exactly because the view step and the check take the derated margins by
+the same procedure. Their agreement shows that the netlist with its SPEF times as the final
+database does.
+
+
 What was not checked on these views:
 
-- The kit's extra DRC rules and its density rules were not run at either level. The sign-off
-  command leaves them out above 10,000 cells, and the configuration says so.
-- The stricter antenna deck for a parent's GDS (a diode counts only where the layers up to it
-  join it) was run on the closing run's top GDS and found no item in its 31 rules.
-- The abstracts of both levels carry no antenna areas on their pins (no ``ANTENNAGATEAREA`` or
-  ``ANTENNADIFFAREA``), so a parent's router and antenna check see no gate behind a pin. The
-  top's sign-off antenna check notes that it could not check the partitions' inputs for this
-  reason; at the top, only the strict deck on the merged GDS judges those nets. A parent of
-  ``mlc_top`` has the same gap at its pins.
-- The top's own abstract and timing views were not read back by a parent. They carry the
-  same caveats as the partition's: one corner a session, no driver on the clocks.
-- The partition's timing views were read by the top's flow and sign-off; they were compared
-  with flat timing only through the boundary slacks above.
+- The fill's effect on timing is bounded, not measured (Fill and density), and the bound is
+  larger than the setup margin.
+- The partition's abstract does not obstruct TopMetal2, which holds its fill outside the
+  straps' bands.
+- The view constraints add the mean clock arrival, where the constraints for the netlist take
+  each reference pin's own early and late arrival, so the two can differ by that spread (about
+  0.1 ns at the slow corner). They were read onto the views with no missing object, and were
+  not timed against the netlist's.

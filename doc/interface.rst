@@ -226,6 +226,55 @@ Port timing
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
 
+Every external delay counts from the mean clock arrival at the registers of its clock inside
+``mlc_top``, not from the clock port. A parent meets the budgets when its clock reaches the
+block's ``clk`` and ``hclk`` ports early by the block's mean insertion delay below, measured
+from the parent's own registers' mean arrival, so that the registers on both sides see the
+edge together. The Liberty views give the same figure as ``max_clock_tree_path`` and
+``min_clock_tree_path`` (the latest and earliest register).
+
+.. list-table:: Clock insertion delay of ``mlc_top``, port to register, flat timing (run record 17)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+   * - ``clk``
+     - slow
+     - 29,544
+     - 2.878 ns
+     - 3.100 ns
+     - 3.374 ns
+   * - ``clk``
+     - fast
+     - 29,544
+     - 1.339 ns
+     - 1.433 ns
+     - 1.560 ns
+   * - ``hclk``
+     - slow
+     - 854
+     - 0.735 ns
+     - 0.880 ns
+     - 0.906 ns
+   * - ``hclk``
+     - fast
+     - 854
+     - 0.319 ns
+     - 0.383 ns
+     - 0.407 ns
+
+The ``clk`` figures hold every register of the block, the four partitions' included. The
+hand-off writes each mode's constraints twice. ``mlc_top_func.sdc`` and ``mlc_top_shift.sdc``
+name internal register clock pins as the reference of every port delay, so they serve only with
+the netlist and its SPEF. ``mlc_top_MODE_CORNER_view.sdc`` gives the same delays from the clock
+edge with the mean arrival of that corner added, names ports only and serves with the Liberty
+view of the same corner.
+
 
 West port
 =========

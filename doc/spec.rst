@@ -734,7 +734,10 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous to each other. The top's tree meets each
 partition's ``clk`` pin early by the partition's own insertion delay, taken from
 its timing model, so partition registers and the top's crossbar registers see
-the edge together. Every partition port is registered at the port edge, so one
+the edge together. On the routed, extracted design the partition registers'
+mean arrival lies within 0.174 ns (2% of the period) of the top registers' mean
+in every position at both corners (Lacombe-MLC integration notes, Clocking at the
+boundary; run record 17). Every partition port is registered at the port edge, so one
 set of port budgets holds in all four positions.
 
 Inside the partition the SRAM clocks are taken from an earlier point of the
@@ -757,37 +760,44 @@ beside the sink (2 sinks in the lane in run records 08 to 10). The top's tree me
 each partition's ``clk`` pin early by the partition's insertion delay from its
 timing view.
 
-.. list-table:: Partition clock as built (run record 16, extracted)
+.. list-table:: Partition clock as built (run record 17, extracted)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
    * - Corner
      - Insertion, mean
      - Skew
+     - Mean, no driver
      - Timing view insertion
      - SRAM clock lead
    * - slow
-     - 2.124 ns
-     - 0.444 ns
-     - 2.109 ns
-     - 0.70 to 0.82 ns
+     - 2.115 ns
+     - 0.448 ns
+     - 1.844 ns
+     - 2.099 ns
+     - 0.69 to 0.80 ns
    * - typical
      -
      -
-     - 1.352 ns
+     - 1.192 ns
+     - 1.344 ns
      -
    * - fast
-     - 0.921 ns
-     - 0.189 ns
-     - 0.939 ns
-     - 0.32 to 0.36 ns
+     - 0.915 ns
+     - 0.192 ns
+     - 0.827 ns
+     - 0.933 ns
+     - 0.31 to 0.35 ns
 
+The first two columns are timed with the SDC's ``sg13g2_buf_4`` on the ``clk``
+port. The timing view and the mean beside it have no driver there, because the
+parent's tree drives the pin, and the view's insertion is its latest register.
 Skew is the spread of register arrivals, the SRAMs left out. The lead is the
 SRAM clock pin's arrival against the mean arrival at its 64 capture registers.
 It scales with the register tree's insertion delay, at 33 to 39% of it at
 both corners. Every SRAM path meets setup and hold at both corners with it
-(run record 16: the bank-path report and sign-off at both corners), so the plan's 0.9 ns stays
-a working figure, not a limit.
+(run record 17: sign-off at both corners), so the plan's 0.9 ns stays a working
+figure, not a limit.
 
 
 Resets
@@ -941,8 +951,8 @@ Each SRAM's 64 capture registers are placed after global placement in three
 rows just in front of the ``A_DOUT`` pin that feeds them, with their clock
 gate in the middle. Placement alone had drawn them towards the lane and left the
 west SRAMs' outputs driving about 1 mm of wire (72.5 fF against the SRAM's
-64 fF in run record 07). As placed and routed, no ``A_DOUT`` carries more than 13.8 fF at
-the slow corner (run record 16).
+64 fF in run record 07). As placed and routed, no ``A_DOUT`` carries more than 13.4 fF at
+the slow corner (run record 17).
 
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.

@@ -259,3 +259,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc); strict antenna deck 0 items
      - 354,810 (sign-off cell_area_um2)
+   * - 17
+     - 5e3bf27
+     - mlc_bank_lane
+     - clean checkout, one make signoff; whole sign-off PASS with the kit's extra rules and density on the filled GDS
+     - +0.084 (sign-off)
+     - 0
+     - +0.069
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density)
+     - 854,640 (sign-off cell_area_um2)
+   * - 17
+     - 5e3bf27
+     - mlc_top
+     - clean checkout, one make signoff; whole sign-off PASS with extra rules and density; fill timing bound FAIL
+     - +0.136 (sign-off)
+     - 0
+     - +0.085
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
+     - 355,110 (sign-off cell_area_um2)

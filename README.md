@@ -10,14 +10,14 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off.** Run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) built both
-levels from a clean checkout in one `make signoff` (about 132 minutes at 8 threads) and ran the
-sign-off command whole at each level and every own check. The verdicts are `SIGNOFF PASS
-mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), flat timing across the
-hierarchy passes, every own check passes, and `signoff/pending` is empty. The release run of the
-sign-off command (`--release`) passed at both levels on run 16's build: 30 items at the
-partition, 31 at the top. Figures come from run 16 (commit 31c1db9) unless a row names another
-run.
+**Status: signed off, with one own check open.** Run 17 (commit 5e3bf27, run record
+`runs/17_closing_run.rst`) built both levels from a clean checkout in one `make signoff` at 10
+threads and ran the sign-off command whole at each level, now with the kit's extra DRC rules
+and its density deck on filled layouts, and every own check. The verdicts are `SIGNOFF PASS
+mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items). One own check fails and is
+listed in `signoff/pending`: the fill's timing effect, bounded with grounded fill, is larger
+than the setup margin (Closed and open). Figures come from run 17 (commit 5e3bf27) unless a row
+names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -27,29 +27,30 @@ their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2).
 
 ## Targets and results
 
-Figures come from run 16 (commit 31c1db9, run record `runs/16_closing_run.rst`) unless
+Figures come from run 17 (commit 5e3bf27, run record `runs/17_closing_run.rst`) unless
 the Run column names another source. The main sizes and margins are derived in the
 specification (Floorplan, Margins).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.302 ns, top +0.328 ns (sign-off) | 16 |
-| Hold, fast corner, extracted, both modes | met | partition +0.071 ns, top +0.095 ns (sign-off) | 16 |
-| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.304 ns (slow), hold +0.251 ns slow, +0.070 ns fast | 16, `scripts/flat_timing.sh` |
-| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 16 |
-| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks, min = max over two full groups at full rate (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 16 |
-| Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 16 |
-| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.70 to 0.82 ns slow, 0.32 to 0.36 ns fast | `make clock-report`, 16 |
-| SRAM output load (`A_DOUT`) | 64 fF | worst 13.8 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 16 |
-| Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 16 |
-| Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 16 |
-| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 16 |
-| Static IR drop | 2% partition, 1% top | 0.316% partition, 0.872% top | `scripts/ir_drop.sh`, 16 |
-| DRC, LVS, antenna | clean | clean at both levels in sign-off (kit's extra rules not run); strict antenna deck on the top's merged GDS: 0 items | sign-off, `scripts/antenna_strict.sh`, 16 |
-| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 16 |
-| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 16 |
-| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 16 |
-| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 16 |
+| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.084 ns, top +0.136 ns (sign-off) | 17 |
+| Hold, fast corner, extracted, both modes | met | partition +0.069 ns, top +0.085 ns (sign-off) | 17 |
+| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.086 ns (slow), hold +0.245 ns slow, +0.061 ns fast, both modes | 17, `scripts/flat_timing.sh` |
+| Partition port budgets against the top's paths, every port and position | met | least margin +0.045 ns (`lane_out_q`, `u_bank_lane3`), every port and position | 17, `scripts/budget_check.sh` |
+| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 17 |
+| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 17 |
+| Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 17 |
+| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.69 to 0.80 ns slow, 0.31 to 0.35 ns fast | `make clock-report`, 17 |
+| SRAM output load (`A_DOUT`) | 64 fF | worst 13.4 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 17 |
+| Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 17 |
+| Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 17 |
+| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 17 |
+| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.908% top | `scripts/ir_drop.sh`, 17 (the partition's after a fix of the script, run record 17) |
+| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; strict antenna deck on the top's merged GDS: 0 items | sign-off, `scripts/antenna_strict.sh`, 17 |
+| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 17 |
+| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 17 |
+| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 17 |
+| Power (sign-off, workload activity) | reported | partition 43.7 mW, top with four partitions 202.3 mW | 17 |
 
 ## Layout of the repository
 
@@ -78,8 +79,8 @@ kit in `$PDK_ROOT`. The model needs Python 3 alone.
 |---|---|
 | `make ci` | the test command: model checks, bench, latency probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan and scan check, `signoff run --early` at both levels, all side by side |
 | `make` or `make handoff` | both levels from synthesis to GDS, and the hand-off views in `build/handoff/LEVEL/` (listed in the integration notes, Hand-off views) |
-| `make signoff` | `make handoff`, then `signoff run` on the partition and on the top, then the own checks; fails if any part fails |
-| `make own-checks` | latency probe, four-state run, scan shift, flat timing, bank paths, static IR, partition clock report, SRAM output loads, top floorplan and chain check, strict antenna deck on the top's GDS |
+| `make signoff` | both levels to their hand-off views, `signoff run` on the partition beside the top's build, then on the top beside the layout checks, then the timing checks; fails if any part fails |
+| `make own-checks` | the layout checks (latency probe, four-state run, scan shift, bank paths, static IR, partition clock report, SRAM output loads, top floorplan and chain check, strict antenna deck on the top's GDS, abstract antenna data, fill timing bound) and the timing checks (flat timing, clock offset, port budgets, timing views) |
 | `make synth-bank` ... `make final-bank`, `make views-bank` | the partition's stages: synthesis, placement, clock tree, global and detailed route, final stage with the closing ECO, views |
 | `make synth-top` ... `make final-top`, `make views-top` | the same for the top |
 | `make pictures` | the layout pictures in `runs/` from both final GDS files |
@@ -104,45 +105,49 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/check_floorplan.tcl` | settings, supply layers, pin sides, orientations, spine, channel widths and contents, scan chains and their clocks | in run 07, the final top before the spine was restated and before its chain search passed hold-repair delay cells (3 failures) |
 | `scripts/antenna_strict.sh` (`make antenna-strict`) | the kit's antenna deck with a diode counted only where the layers up to it join it, on the top's merged GDS | `tests/antenna/bad_input.sh` (a gate whose diode only Metal2 reaches: 7 items, Ant.b_Metal1 first) |
 | `scripts/clock_report.tcl` | the partition's insertion delay and skew per corner, and each SRAM clock's lead | (a report; no limit) |
+| `scripts/clock_offset.sh` | mean, earliest and latest register clock arrival of the top and of each partition position, and the offset of each partition's mean against the top's, in flat timing at slow and fast | `--fault missing-spef` |
+| `scripts/budget_check.sh` | the partition's port budgets against the top's arrival and required time at every port and position, flat, maxima at slow and minima at fast | `--tighter` (every budget 0.5 ns tighter), `--fault missing-budget` |
+| `scripts/view_check.sh` | each level's timing views at every corner against its final netlist and SPEF within 20 ps, and the hand-off constraints for the views read on them | `--fault shifted-arc`, `--fault netlist-sdc` |
+| `scripts/fill_timing.sh` | each level timed with its metal fill as grounded shapes against the same extraction without fill; fails on negative slack | `--fault delay` |
+| `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
+| `scripts/stage_table.py` | worst setup and hold of each level at each stage of a build, placement to the last ECO round | `--bad-input` (a build without the partition's ECO log) |
 | `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations; fails the final stage on a miss | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses) |
 
 ## Closed and open
 
-Closed (figures in the table above and in run records 08 to 16):
+Closed in run 17 (run record `runs/17_closing_run.rst`):
 
-- Partition rtl (runs 09 and 10): passes since the single-slot selects read their ring bit
-  (commit efc0fd2), and the top's levels item with it.
-- Partition hold at the fast corner (-0.010 ns in run 07): +0.071 ns at sign-off, +0.070 ns flat.
-- Partition SRAM output load (72.5 fF in run 07): worst 13.8 fF of 64 at slow.
-- Clock-pin slew met by the tree step itself; the ECO adds no clock-pin buffer.
-- Top electrical (7 pins in run 07) and top antenna in sign-off (1 net): 0.
-- Flat timing: setup +0.304 ns, hold +0.070 ns at fast, both modes (run 16). The top's ECO asks for
-  0.10 ns of setup, since flat timing reads paths out of a partition up to 0.084 ns later than
-  the timing views do (runs 10 and 13).
-- The closing ECO is a loop of rounds with extraction and checks, and fails the stage on a
-  miss. Its first setup repair of each round works on the extracted parasitics (run 11 had
-  stopped at -1.064 ns on placement estimates). Its last figures agree with sign-off's within
-  9 ps at both levels in runs 15 and 16.
-- The twelfth bench run (`test=test_mode_reset`, a two-cycle reset in test mode).
-- CI runs every check side by side: 7.3 minutes on this machine at commit 643eb40, from a fresh
-  clone with an empty HOME (6.3 minutes at f125f31 with a flow run beside it).
-- The lock check passes in a clone beside the project (runs 13, 15 and 16).
-- The strict antenna deck on the top's merged GDS: 0 items in run 16, against 8 items on one
-  gate pin (`u_crossbar/_4252_/A2`, 200.23 against 200) in run 15. The ECO's margin repair
-  lowers the routing layers' cumulative limits by its margin, because `repair_antennas
-  -ratio_margin` reaches the partial ratios only (run record 16).
-- `doc/integration.rst` restated from run 16: its 195 figures were compared with that run's
-  reports, and all 195 agree.
+- The kit's extra DRC rules and its density deck run at both levels in sign-off and pass on
+  the filled layouts. Both levels are filled after streaming (`flow/fill/fill.py`). The top's
+  TopMetal2 straps moved to a 78.48 um pitch so that they cross every partition in one band,
+  which the partition's TopMetal2 fill keeps clear of.
+- Both abstracts carry each signal pin's antenna areas. The top's sign-off antenna item now
+  checks the partitions' inputs, with no note, and passes.
+- The clock offset between the levels is measured register mean to register mean on the routed
+  design in every position (partition less top: -0.112 to -0.159 ns slow, -0.017 to +0.011 ns fast), within the stated 0.174 ns.
+- The partition's budgets come from the top's paths plus 0.2 ns, and `scripts/budget_check.sh`
+  holds them against the design at every port and position (least margin +0.045 ns). It fails with every
+  budget 0.5 ns tighter.
+- The timing views are read back at every corner (`scripts/view_check.sh`, every figure within 8 ps). The view
+  step now writes derated check arcs, times outputs unloaded and gives the top's full clock tree.
+  The hand-off adds constraints for the views with the reference pins resolved.
+- The global-route estimate takes Metal5 at its extracted capacitance. Run 17's partition read
+  +0.249 ns at global route and -0.059 ns routed, where run 16's read +0.228 and -0.768 ns, and its
+  ECO needed one round and 456 cells (run 16: two rounds, 540).
+- Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
+  electrical, the closing ECO loop, the strict antenna deck, the lock check in a clone.
 
 Open:
 
-- The kit's extra DRC rules and density rules are not run at either level (sign-off leaves
-  them out above 10,000 cells).
-- The abstracts of both levels (`mlc_bank_lane.lef`, `mlc_top.lef`) carry no antenna areas on
-  their pins (`ANTENNAGATEAREA`, `ANTENNADIFFAREA`). The top's sign-off antenna item notes that
-  it could not check the partitions' inputs for this reason, and a parent of `mlc_top` can't
-  check its nets into the block. At the top, the strict deck on the merged GDS judges those
-  nets (0 items in run 16); for the chip's nets into `mlc_top` nothing does yet.
+- `fill_timing` (in `signoff/pending`): the fill's timing effect, bounded by timing each level
+  with its fill as grounded shapes, is larger than the setup margin (partition +0.084 to
+  -0.324 ns, top +0.136 to -0.249 ns). OpenROAD's extraction has no model of floating fill, so
+  the true loss is not measured. Keeping fill off the wires of the layers above and below left
+  Metal1 to Metal4 under the kit's 35%.
+- The partition's abstract does not obstruct TopMetal2, which holds its fill outside the top
+  straps' bands; the bands are stated in the integration notes.
+- The partition's setup margin at sign-off fell from +0.302 ns (run 16) to +0.084 ns, since its
+  output budgets now carry the top's real paths and the ECO asks for 0 ns at this level.
 
 Weaknesses of the tests, as found by sign-off's mutants and by reading the RTL. Each of these
 mutants survives all twelve bench runs, and no port shows the change under the specified
@@ -160,10 +165,14 @@ protocol, so no test was added:
 
 ## Release
 
+Release 1.2 is the commit that holds run 17's records (named in the run record); the design
+and flow are those of commit 5e3bf27, built in run 17 from a clean checkout. It adds fill and
+the kit's whole deck, antenna data in both abstracts, port budgets from the top's paths with
+their check, corrected timing views with constraints for them, and the Metal5 layer RC. `signoff
+run signoff/NAME.toml --release` was run at both levels on run 17's build (`SIGNOFF PASS mlc_bank_lane`, 30 items; `SIGNOFF PASS mlc_top`, 31 items). Open at
+release 1.2: the fill timing bound and the partition's TopMetal2 obstruction (above).
+
 Release 1.1 is commit 643eb40 (tag `v1.1`), which holds run 16's records; the design and flow
-are those of commit 31c1db9, built in run 16 from a clean checkout. `make handoff` at the tag
-rebuilds the hand-off views listed in the integration notes. `signoff run
-signoff/NAME.toml --release` passed at both levels on that build (run record 16). The kit's
-extra DRC and density rules were not run (sign-off leaves them out above 10,000 cells).
+are those of commit 31c1db9. It ran without fill and without the kit's extra rules.
 
 Release 1.0 is commit d73efd3 (tag `v1.0`), which holds run 10's records.
