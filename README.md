@@ -165,7 +165,7 @@ protocol, so no test was added:
 
 ## Release
 
-Release 1.2 is the commit that holds run 17's records (named in the run record); the design
+Release 1.2 is commit 5d30d6e (tag `v1.2`), which holds run 17's records; the design
 and flow are those of commit 5e3bf27, built in run 17 from a clean checkout. It adds fill and
 the kit's whole deck, antenna data in both abstracts, port budgets from the top's paths with
 their check, corrected timing views with constraints for them, and the Metal5 layer RC. `signoff
