@@ -137,9 +137,10 @@ left out, arrivals as the midpoint of early and late).
 
 The offset is the partition mean less the top's mean. We hold it within 0.174 ns (2% of the
 period, which is also sign-off's window for registers on port paths around the mean), and every
-position meets that at both corners. The offsets of the slow and fast corners differ in sign,
-so no single target at the tree step would zero both, and the tree step is left as it is. The
-spread over the four positions is 0.047 ns at slow and 0.028 ns at fast.
+position meets that at both corners, so the tree step's target is left as it is. The partition
+registers lead at slow and sit within 17 ps of the top's at fast, and the spread over the four
+positions is 0.047 ns at slow and 0.028 ns at fast. A lead of the partition clock costs setup
+into the partition, which the input budgets' 0.2 ns allowance covers.
 
 A late partition clock is a late launch for a path out of the partition and a late capture
 for a path into it. So it gives setup out of the partition and costs hold into it. It does not
