@@ -134,6 +134,8 @@ Closed in run 17 (run record `runs/17_closing_run.rst`):
 - The global-route estimate takes Metal5 at its extracted capacitance. Run 17's partition read
   +0.249 ns at global route and -0.059 ns routed, where run 16's read +0.228 and -0.768 ns, and its
   ECO needed one round and 456 cells (run 16: two rounds, 540).
+- CI (`.ci/run`, `make ci`) passed in 7.3 minutes from a fresh clone of 5d30d6e with an empty
+  HOME; the commits after it change only documents.
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the strict antenna deck, the lock check in a clone.
 
