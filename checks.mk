@@ -51,7 +51,7 @@ early-top: build/mlc_top/synth.v
 # of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
 .PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict layout-checks timing-checks
-.PHONY: lef-antenna clock-offset budget-check view-check fill-timing
+.PHONY: lef-antenna clock-offset budget-check view-check fill-timing fill-edges
 
 signoff:
 	@status=0; \
@@ -70,7 +70,7 @@ signoff-top: handoff
 # The layout checks read only the build, so they run beside the top's sign-off run, one at a
 # time. The timing checks read the sign-off runs' netlists and parasitics, so they come after.
 own-checks: layout-checks timing-checks
-layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna fill-timing
+layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna fill-timing fill-edges
 timing-checks: flat-timing clock-offset budget-check view-check
 
 four-state:
@@ -99,6 +99,11 @@ view-check: $(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds $(HANDOFF)/mlc_top/mlc_to
 # the floating fill's effect from above, against the same extraction without it.
 fill-timing: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS)
 	status=0; for level in mlc_bank_lane mlc_top; do bash scripts/fill_timing.sh $$level || status=1; done; exit $$status
+
+# The top's own wires inside each partition outline against the partition's fill, which the
+# top's sign-off does not see inside its checked black box.
+fill-edges: $(TOP_RESULTS)/6_final.gds
+	python3 scripts/fill_edges.py $(TOP_RESULTS)/6_final.gds
 
 # The abstract's antenna check, on the partition's LEF and on copies with one value removed.
 lef-antenna: $(BANK_VIEWS)

@@ -246,3 +246,22 @@ build::
 Not run or not checked: the view constraints were not timed against the netlist's; a slew
 margin at global route was not tried; the partition's single-bank path table in the integration
 notes was not restated from this run.
+
+After the run
+-------------
+
+Read after the run, the merged top GDS shows the partitions' fill meeting the top's own wires
+where they reach the partition pins inside the outline. The top's sign-off drc passed because
+it takes the partition as a black box that passed its own run, and the partition's run has no
+top wires in it. ``scripts/fill_edges.py`` counts top-level metal inside each outline against
+the partition's fill::
+
+  Metal2: 24 top shapes inside the outlines, 18 overlap fill, 18 closer than 0.42 um
+  Metal3: 25 top shapes inside the outlines, 533 overlap fill, 166 closer than 0.42 um
+  FILL EDGES FAIL: 750 items
+
+The top's wires reach at most 8 um into an outline. The partition's fill now keeps 10 um from
+its outline. Run 17's partition GDS filled again with that fix, swapped into the top's unfilled
+GDS and the top filled again, gives ``FILL EDGES PASS: 0 items``, and the partition's density
+deck on it finds nothing (Metal2 39.64%, Metal3 38.68%, TopMetal2 27.64%). No clean ``make
+signoff`` has built the fix yet, so both rows stand in ``signoff/pending``.

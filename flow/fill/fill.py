@@ -178,10 +178,12 @@ scratch_layer = layout.layer(db.LayerInfo(1000, 0))
 added = {}
 
 # BACK END
-# Fill keeps its own spacing from the die edge, so that a parent's fill may abut the outline.
+# The parent's wires reach the block's pins up to 8 um inside the outline, where the parent's
+# own drc can't see the block's fill. Fill keeps 10 um from the die edge.
+EDGE_KEEPOUT = 10.0
 for name, layer, space, fill_space, passes in metals:
     began = time.time()
-    inner = die_region.sized(-um(fill_space))
+    inner = die_region.sized(-um(max(fill_space, EDGE_KEEPOUT)))
     keepout = layers_region([(layer, 0), (layer, 2)]).sized(um(space))
     keepout += layers_region([(layer, 23), NO_METAL_FILL])
     keepout += layers_region([TRANS]).sized(um(4.9 if layer >= 126 else 1.0))

@@ -10,13 +10,14 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off, with one own check open.** Run 17 (commit 5e3bf27, run record
+**Status: signed off, with two own checks open.** Run 17 (commit 5e3bf27, run record
 `runs/17_closing_run.rst`) built both levels from a clean checkout in one `make signoff` at 10
 threads and ran the sign-off command whole at each level, now with the kit's extra DRC rules
 and its density deck on filled layouts, and every own check. The verdicts are `SIGNOFF PASS
-mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items). One own check fails and is
+mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items). Two own checks fail and are
 listed in `signoff/pending`: the fill's timing effect, bounded with grounded fill, is larger
-than the setup margin (Closed and open). Figures come from run 17 (commit 5e3bf27) unless a row
+than the setup margin, and the partitions' fill meets the top's wires at the partition pins in
+run 17's GDS (fixed in the flow after the run, not yet rebuilt; Closed and open). Figures come from run 17 (commit 5e3bf27) unless a row
 names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
@@ -141,6 +142,14 @@ Closed in run 17 (run record `runs/17_closing_run.rst`):
 
 Open:
 
+- `fill_edges` (in `signoff/pending`): in run 17's top GDS, which release 1.2 builds, the
+  partitions' fill meets the top's own wires where they reach the partition pins inside the
+  outline (750 items, 533 of them Metal3 overlaps). The top's sign-off drc takes the partition
+  as a checked black box and does not see them, and `scripts/fill_edges.py` was written to find
+  them. The partition's fill now keeps 10 um from its outline (the top's wires reach 8 um in).
+  On run 17's layout filled again with that fix, the check finds 0 items and the partition's
+  density deck 0 items, but no clean `make signoff` has built it yet. Until one does, release
+  1.2's GDS must not go to tape-out.
 - `fill_timing` (in `signoff/pending`): the fill's timing effect, bounded by timing each level
   with its fill as grounded shapes, is larger than the setup margin (partition +0.084 to
   -0.324 ns, top +0.136 to -0.249 ns). OpenROAD's extraction has no model of floating fill, so
@@ -172,7 +181,8 @@ and flow are those of commit 5e3bf27, built in run 17 from a clean checkout. It 
 the kit's whole deck, antenna data in both abstracts, port budgets from the top's paths with
 their check, corrected timing views with constraints for them, and the Metal5 layer RC. `signoff
 run signoff/NAME.toml --release` was run at both levels on run 17's build (`SIGNOFF PASS mlc_bank_lane`, 30 items; `SIGNOFF PASS mlc_top`, 31 items). Open at
-release 1.2: the fill timing bound and the partition's TopMetal2 obstruction (above).
+release 1.2: the fill at the partition edges, the fill timing bound and the partition's
+TopMetal2 obstruction (above).
 
 Release 1.1 is commit 643eb40 (tag `v1.1`), which holds run 16's records; the design and flow
 are those of commit 31c1db9. It ran without fill and without the kit's extra rules.
