@@ -513,8 +513,8 @@ Both levels are filled after streaming, in the design's own top cell, by
 ``flow/fill/fill.py``: Metal1 to Metal5, TopMetal1 and TopMetal2 in tiles of the kit's fill
 sizes (datatype 22), and Activ and GatPoly fill outside the standard-cell rows. Fill keeps the
 kit's spacing to every drawn shape of its layer, stays out of each kit SRAM on the layers that
-the SRAM draws, and keeps its own spacing from the outline, so that a parent's fill may abut
-it. The top fills around its partitions, which carry their own fill, and fills TopMetal2 over
+the SRAM draws, and keeps 10 um from the outline, since a parent's wires reach the pins up to
+8 um inside it. The top fills around its partitions, which carry their own fill, and fills TopMetal2 over
 them only where the partition leaves it free. The databases hold no fill. The sign-off
 command's drc check runs the kit's main deck, its extra rules and its density deck on the
 filled GDS at both levels.
@@ -614,13 +614,17 @@ Metal1 to Metal4 at 24 to 34% against the kit's 35%.
 
 What a parent must still do:
 
-- Fill its own area and check density across the block's edge. The block's fill keeps its
-  spacing from the outline, and windows that straddle the edge are the parent's to judge.
+- Fill its own area and check density across the block's edge. The block's fill keeps 10 um
+  from the outline, and windows that straddle the edge are the parent's to judge.
+- Check its own wires inside the outline against the block's fill on the merged GDS
+  (``scripts/fill_edges.py`` does so for ``mlc_top``). A sign-off that takes the block as a
+  checked black box does not see them meet. In run 17's GDS they met in 750 places, before the
+  10 um keep-out (run record 17, After the run).
 - Add the seal ring and the chip's own fill, and run the kit's density deck on the chip.
 
 What a parent must not do:
 
-- Fill, route or place inside the block's outline. The abstracts obstruct Metal1 to TopMetal1
+- Fill, place, or route deeper than 10 um inside the block's outline. The abstracts obstruct Metal1 to TopMetal1
   over the whole outline, and the partition's TopMetal2 fill, outside the straps' bands, is in
   its GDS only (the partition's LEF does not obstruct TopMetal2).
 
