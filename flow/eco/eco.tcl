@@ -36,6 +36,17 @@ if {[llength $sram_outputs]} {
 # partition up to 0.084 ns later than the partitions' timing views do (runs 10 and 13).
 set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 0.0}]
 set setup_margin [expr {$setup_target + 0.03}]
+
+# FILL MARGIN
+# The metal fill goes into the GDS after this stage, so no extraction sees it. Timed as grounded
+# shapes (scripts/fill_timing.sh), run 17's fill cost the partition 0.408 ns and the top 0.385
+# ns of setup slack, an upper bound, since the GDS's fill floats. The first repair of each round
+# asks for that much more setup slack by sizing cells only: a stronger driver is what answers
+# the wire capacitance that fill adds, and sizing adds no net. The check keeps SETUP_TARGET,
+# since the ask may not be reachable; scripts/fill_timing.sh judges what it reached.
+set fill_margin [expr {[info exists ::env(FILL_MARGIN)] ? $::env(FILL_MARGIN) : 0.0}]
+puts [format "setup target %.3f ns, repair margin %.3f ns, sizing margin with the fill bound %.3f ns" \
+  $setup_target $setup_margin [expr {$setup_margin + $fill_margin}]]
 set antenna_margin [expr {[info exists ::env(ANTENNA_MARGIN)] ? $::env(ANTENNA_MARGIN) : 0}]
 
 set block [ord::get_db_block]
@@ -211,13 +222,14 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr 
   # nets that it changes on placement estimates, which read the partition's clock-gate test
   # enable tree (from reset_stage to every gate's SCE) 1.3 ns early in run 11: the setup repair
   # after it found no violation in three rounds, and extraction read -1.06 ns each time.
-  # This first pass only sizes cells and swaps pins, so that every net keeps its extraction.
+  # This first pass only sizes cells and swaps pins, so that every net keeps its extraction. It
+  # asks for the fill margin as well (above).
   # Then slew, capacitance and fanout, hold and setup, and slew and capacitance again, since
   # timing repair resizes loads. The hold margin of 0.07 ns covers the 0.060 ns by which run
   # 07's reroute moved hold after its repair, and the 0.011 ns by which flat timing read a
   # partition's hold worse than the partition alone.
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
+  repair_timing -setup -setup_margin [expr {$setup_margin + $fill_margin}] -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
   # Timing repair leaves the parasitics on the incremental global routes, on which design repair
   # stops (RSZ-0074, run 11): estimate and read the extraction again, as above.
   estimate_parasitics -placement
