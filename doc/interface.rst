@@ -576,10 +576,12 @@ default set. In the ``shift`` mode the core reset synchronizer is bypassed.
 Partition ports
 ===============
 
-These are the ports of ``mlc_bank_lane`` (parameter M, default 7). The clock of
+These are the ports of ``mlc_bank_lane`` (parameter M, default 6). The clock of
 every port is ``clk``. Inputs are taken by the port register, whose reset value
 is 0, and outputs come from registers that reset to 0. An input sampled at edge
-``n`` acts at edge ``n + 1`` or later.
+``n`` acts at edge ``n + 1`` or later. ``lane_out_i`` and ``lane_out_q`` have no
+asynchronous clear. They read 0 from the first rising edge of ``clk`` in reset,
+while the other outputs clear at once.
 
 .. list-table::
    :header-rows: 1
@@ -742,12 +744,18 @@ Partition port timing
   capture register at ``n + 2`` and shows ``rd_valid`` and ``rd_data`` after
   edge ``n + 3``. The full bank read is given in the Specification
   (Pipelines, Bank read).
+- ``rd_valid`` is high only in the cycle in which a read shows. ``rd_data``
+  holds the last word read until the next read shows, and holds 0 from reset
+  until the first read.
 - The top never sends a read and a write to the same SRAM in one cycle.
 - A ``lane_in`` word sampled at edge ``n`` is written into the input buffer at
   ``n + 1``, even while the lane is held.
 - ``lane_need`` is asserted for one run cycle when the lane leaves slot 0 of an
   odd period. The top answers on the next edge with the 8 reads of the batch in
   8 consecutive cycles, pulse 0 first, or does not answer at all.
+- The lane itself takes the 8 words of a batch in any order of
+  ``lane_in_pulse``, as long as all 8 are written before the next even
+  boundary, and its results do not depend on that order.
 - ``lane_hold`` sampled high at edge ``n`` stops the lane from the cycle after
   ``n`` until it is sampled low again.
 - Lane results leave in the drain slots of stage S12 (Specification, Lane

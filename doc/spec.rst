@@ -704,7 +704,7 @@ at once, with offset A to partitions 0 and 2 and offset B to partitions 1 and 3.
 Only then does the sequencer start the next group. After a core reset it starts
 no group before the first configuration has been applied. One group therefore
 always runs with one configuration. The drain and the load cost about
-``12 P + 26`` cycles (about 300 at M = 7), only in a group that follows a load.
+``12 P + 26`` cycles (350 at M = 6), only in a group that follows a load.
 
 
 Clocks

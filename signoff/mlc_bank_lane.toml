@@ -6,6 +6,16 @@ synth = "build/mlc_bank_lane/synth.v"
 odb = "build/mlc_bank_lane/results/ihp-sg13g2/mlc_bank_lane/base/6_final.odb"
 gds = "build/mlc_bank_lane/results/ihp-sg13g2/mlc_bank_lane/base/6_final.gds"
 
+# PARTITION BENCH
+# The top's bench shows the partition only through the east port. This one drives the
+# partition's own ports: bank writes and reads, and the lane with batches in more than one
+# word order.
+[[extra_bench]]
+top = "mlc_bank_lane_tb"
+files = ["tests/tb/mlc_bank_lane_tb.sv"]
+plusargs = ["+test=banks +seed=1", "+test=lane +seed=2", "+test=lane_hold +seed=3 +order=3 +offset=e800",
+            "+test=lane +seed=4 +order=1 +offset=7737"]
+
 # DECKS
 # The kit's whole deck, extra rules included, and its density rules on the filled GDS.
 [decks]
