@@ -3,11 +3,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/view_check.sh [--fault shifted-arc|netlist-sdc] [--levels LEVELS] [--corners CORNERS]" >&2
+  echo "usage: scripts/view_check.sh [--fault shifted-arc|netlist-sdc|late-inputs] [--levels LEVELS] [--corners CORNERS]" >&2
   echo "  BUILD (default build) holds the level folders and signoff/, HANDOFF (default BUILD/handoff)" >&2
   echo "  the constraints for the views, OUT the tables and logs" >&2
   echo "  --fault shifted-arc moves one setup arc of each view by 0.1 ns, netlist-sdc reads the" >&2
-  echo "  netlist's constraints onto the view" >&2
+  echo "  netlist's constraints onto the view, late-inputs adds 2.0 ns (about twice a mean arrival)" >&2
+  echo "  to every input delay of the view's constraints" >&2
   exit 2
 }
 
@@ -23,7 +24,7 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-case "$fault" in "" | shifted-arc | netlist-sdc) ;; *) usage ;; esac
+case "$fault" in "" | shifted-arc | netlist-sdc | late-inputs) ;; *) usage ;; esac
 
 build=${BUILD:-build}
 handoff=${HANDOFF:-$build/handoff}
@@ -80,14 +81,23 @@ run_tables() {
   fi
   session "$stem.view.log" STEP=view LEVEL=$level VIEW="$view" NETLIST_TABLE="$stem.netlist.txt" OUT="$stem.view.txt" || return 1
 
-  # Constraints for the view, read with the view and the standard cells only
+  # Constraints for the view, read with the view and the standard cells only, and the port
+  # slacks that they give against those of the netlist with its own constraints
   local status=0 mode sdc
   for mode in func shift; do
     sdc=$handoff/$level/${level}_${mode}_${corner}_view.sdc
     [ "$fault" = netlist-sdc ] && sdc=$handoff/$level/${level}_$mode.sdc
-    env STEP=sdc LEVEL=$level "LIBS=$kit/sg13g2_stdcell_${cell_lib[$corner]}.lib $view" VIEW_SDC="$sdc" \
-      OUT="$stem.$mode.sdc.log" sta -no_init -exit scripts/view_check.tcl 2>&1 | grep -E "^(/|ERROR|Warning|Error)"
+    if [ "$fault" = late-inputs ]; then
+      awk '$1 == "set_input_delay" && $2 ~ /^-?[0-9.]+$/ { $2 = sprintf("%.4f", $2 + 2.0) } { print }' "$sdc" > "$stem.$mode.late.sdc"
+      sdc=$stem.$mode.late.sdc
+    fi
+    env PORT_STEP=view LEVEL=$level "LIBS=$kit/sg13g2_stdcell_${cell_lib[$corner]}.lib $view" VIEW_SDC="$sdc" \
+      OUT="$stem.$mode.sdc.log" PORTS_OUT="$stem.$mode.view_ports.txt" \
+      sta -no_init -exit scripts/view_ports.tcl 2>&1 | grep -E "^(/|ERROR|Warning|Error)"
     [ "${PIPESTATUS[0]}" = 0 ] || { echo "ERROR: $sdc does not stand with the view"; status=1; }
+    env PORT_STEP=netlist "${common[@]}" NETLIST_SDC="$handoff/$level/${level}_$mode.sdc" \
+      OUT="$stem.$mode.netlist_ports.txt" sta -no_init -exit -threads 1 scripts/view_ports.tcl \
+      > "$stem.$mode.netlist_ports.log" 2>&1 || { echo "ERROR: netlist port slacks failed, see $stem.$mode.netlist_ports.log"; status=1; }
   done
   return $status
 }
@@ -130,5 +140,20 @@ for pair in $pairs; do
     VIEW_TABLE="$stem.view.txt" sta -no_init -exit scripts/view_check.tcl 2>&1 | grep -E "^(mlc_|MISSING|ERROR)"
   [ "${PIPESTATUS[0]}" = 0 ] || status=1
 done
-if [ $status = 0 ]; then echo "view-check: every figure within $tolerance ns"; else echo "view-check: FAIL"; fi
+echo "port slacks, view with its constraints minus netlist with its own, bound $tolerance ns plus the registers' clock spread"
+for pair in $pairs; do
+  stem=$out/${pair%:*}_${pair#*:}
+  for mode in func shift; do
+    label="${pair%:*} ${pair#*:} $mode"
+    if [ ! -s "$stem.$mode.netlist_ports.txt" ] || [ ! -s "$stem.$mode.view_ports.txt" ]; then
+      echo "ERROR: $label has no port slacks"
+      status=1
+      continue
+    fi
+    PORT_STEP=compare LABEL="$label" TOLERANCE=$tolerance NETLIST_PORTS="$stem.$mode.netlist_ports.txt" \
+      VIEW_PORTS="$stem.$mode.view_ports.txt" sta -no_init -exit scripts/view_ports.tcl 2>&1 | grep -E "^(mlc_|MISSING|ERROR)"
+    [ "${PIPESTATUS[0]}" = 0 ] || status=1
+  done
+done
+if [ $status = 0 ]; then echo "view-check: every figure within its bound"; else echo "view-check: FAIL"; fi
 exit $status
