@@ -4,7 +4,7 @@ Lacombe-MLC integration notes
 
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
-needs to place and time it. Every figure comes from run record 17 at commit 5e3bf27, the
+needs to place and time it. Every figure comes from run record 18 at commit 75a2287, the
 closing run, unless a row, a caption or a paragraph names another source. Function, ports and registers are in the
 Specification and the Interface document.
 
@@ -88,7 +88,7 @@ counts is measured on the routed, extracted design by ``scripts/clock_offset.sh`
 timing with each partition's SPEF at its instance, as register mean against register mean (SRAMs
 left out, arrivals as the midpoint of early and late).
 
-.. list-table:: Register clock arrivals in flat timing, functional mode (run record 17)
+.. list-table:: Register clock arrivals in flat timing, functional mode (run record 18)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -100,47 +100,48 @@ left out, arrivals as the midpoint of early and late).
      - Range, fast
      - Offset, fast
    * - top, 1,972 registers
-     - 3.231
-     - 3.104 to 3.311
+     - 3.217
+     - 3.097 to 3.332
      -
-     - 1.439
-     - 1.375 to 1.494
+     - 1.436
+     - 1.381 to 1.509
      -
    * - ``u_bank_lane0``
-     - 3.119
-     - 2.926 to 3.374
-     - -0.112
-     - 1.450
-     - 1.367 to 1.560
-     - +0.011
+     - 3.183
+     - 2.991 to 3.439
+     - -0.034
+     - 1.505
+     - 1.422 to 1.618
+     - +0.069
    * - ``u_bank_lane1``
-     - 3.086
-     - 2.892 to 3.340
-     - -0.146
-     - 1.425
-     - 1.342 to 1.535
-     - -0.014
+     - 3.155
+     - 2.963 to 3.411
+     - -0.062
+     - 1.484
+     - 1.400 to 1.597
+     - +0.048
    * - ``u_bank_lane2``
-     - 3.072
-     - 2.878 to 3.327
-     - -0.159
-     - 1.422
-     - 1.339 to 1.532
-     - -0.017
+     - 3.152
+     - 2.960 to 3.408
+     - -0.065
+     - 1.470
+     - 1.387 to 1.583
+     - +0.034
    * - ``u_bank_lane3``
-     - 3.087
-     - 2.894 to 3.342
-     - -0.144
-     - 1.433
-     - 1.350 to 1.543
-     - -0.006
+     - 3.166
+     - 2.974 to 3.422
+     - -0.051
+     - 1.480
+     - 1.397 to 1.594
+     - +0.045
 
 The offset is the partition mean less the top's mean. We hold it within 0.174 ns (2% of the
 period, which is also sign-off's window for registers on port paths around the mean), and every
 position meets that at both corners, so the tree step's target is left as it is. The partition
-registers lead at slow and sit within 17 ps of the top's at fast, and the spread over the four
-positions is 0.047 ns at slow and 0.028 ns at fast. A lead of the partition clock costs setup
-into the partition, which the input budgets' 0.2 ns allowance covers.
+registers lead by 0.034 to 0.065 ns at slow and lag by 0.034 to 0.069 ns at fast (run 17: a
+lead of 0.112 to 0.159 ns at slow, within 17 ps at fast). A lead of the partition clock costs
+setup into the partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance
+covers the first, and the input minimum, checked below, the second.
 
 A late partition clock is a late launch for a path out of the partition and a late capture
 for a path into it. So it gives setup out of the partition and costs hold into it. It does not
@@ -229,7 +230,7 @@ fast corner for the minima, and fails on a negative margin. Inputs are read at t
 pin inside the partition and outputs at the output buffer, since OpenSTA gives a hierarchical
 pin no timing. That leaves out the few microns of wire between the port and that pin.
 
-.. list-table:: Budget check, worst margin and port group by position (run record 17)
+.. list-table:: Budget check, worst margin and port group by position (run record 18)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -239,33 +240,42 @@ pin no timing. That leaves out the few microns of wire between the port and that
      - Input min, fast
      - Output min, fast
    * - ``u_bank_lane0``
-     - 0.182 ``wr_data[*]``
-     - 0.373 ``lane_need``
-     - 0.072 ``lane_in_valid``
-     - 0.096 ``rd_data[*]``
+     - 0.304 ``wr_data[*]``
+     - 0.476 ``lane_need``
+     - 0.004 ``lane_in_valid``
+     - 0.163 ``rd_data[*]``
    * - ``u_bank_lane1``
-     - 0.141 ``wr_data[*]``
-     - 0.333 ``rd_valid``
-     - 0.082 ``lane_in_valid``
-     - 0.083 ``rd_data[*]``
+     - 0.270 ``wr_data[*]``
+     - 0.223 ``rd_valid``
+     - 0.009 ``lane_in_valid``
+     - 0.162 ``rd_data[*]``
    * - ``u_bank_lane2``
-     - 0.147 ``cfg_addr[*]``
-     - 0.188 ``lane_out_i[*]``
-     - 0.070 ``lane_in_valid``
-     - 0.089 ``rd_data[*]``
+     - 0.236 ``cfg_addr[*]``
+     - 0.240 ``lane_out_q[*]``
+     - 0.033 ``lane_in_valid``
+     - 0.137 ``rd_data[*]``
    * - ``u_bank_lane3``
-     - 0.148 ``cfg_addr[*]``
-     - 0.045 ``lane_out_q[*]``
-     - 0.067 ``lane_in_valid``
-     - 0.102 ``rd_data[*]``
+     - 0.246 ``cfg_addr[*]``
+     - **-0.614** ``lane_out_i[*]``
+     - 0.019 ``lane_in_valid``
+     - 0.141 ``rd_data[*]``
 
-The least margin is 0.045 ns, on ``lane_out_q`` of ``u_bank_lane3``. With every budget 0.5 ns
-tighter (``--tighter``) the check fails in every position (run 16's design).
+The check fails at ``u_bank_lane3``: the top's paths after ``lane_out_i`` and ``lane_out_q``
+need 0.614 and 0.399 ns more than the budget of 5.25 ns leaves them (run 17: least margin 0.045
+ns, on ``lane_out_q`` of the same position). The worst runs from ``lane_out_i[8]`` into
+``u_merge`` through a ``nand3_1`` that drives 0.160 pF with a 2.16 ns slew. Flat timing of the
+path passes, since the partition's output leaves about 1.1 ns after its clock, but the top's
+flow times the partitions by their views and never sees the budget, so the merge logic's share
+of the cycle moves from build to build. A partition-only change that uses its whole output
+budget on ``lane_out`` would fail at position 3 until the top holds its repair to the budgets.
+The input minima pass with 4 to 33 ps, since the partition registers lag the top's by 34 to 69
+ps at fast in this run. With every budget 0.5 ns tighter (``--tighter``) the check fails in
+every position (run 16's design).
 
 The top's sign-off times each partition by its timing view, and flat timing times the paths
 that cross each boundary through the partitions' own netlists and parasitics:
 
-.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 17)
+.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 18)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -275,28 +285,28 @@ that cross each boundary through the partitions' own netlists and parasitics:
      - Hold into
      - Hold out of
    * - ``u_bank_lane0``
-     - 2.521
-     - 2.235
-     - 0.245
-     - 0.190
+     - 2.420
+     - 2.583
+     - 0.184
+     - 0.251
    * - ``u_bank_lane1``
-     - 2.604
-     - 2.328
-     - 0.273
-     - 0.194
+     - 2.559
+     - 2.468
+     - 0.203
+     - 0.263
    * - ``u_bank_lane2``
-     - 1.954
-     - 0.982
-     - 0.339
-     - 0.191
+     - 2.000
+     - 0.899
+     - 0.301
+     - 0.224
    * - ``u_bank_lane3``
-     - 1.704
-     - 0.590
-     - 0.337
-     - 0.190
+     - 1.823
+     - 0.887
+     - 0.284
+     - 0.235
 
 Setup is at the slow corner and hold at the fast corner. In the ``shift`` mode flat timing
-leaves at least 7.370 ns of setup and 0.061 ns of hold over the whole design.
+leaves at least 7.274 ns of setup and 0.061 ns of hold over the whole design.
 
 
 Bank path delays
@@ -311,10 +321,9 @@ and hold at the fast corner, and writes its full report into the build folder
 (``build/own_checks/bank_paths/final/report.txt``); the closing run's report is not committed.
 Arrival is counted from the source clock edge, so it holds the launch clock's latency. Wire is
 the whole routed length of every net on the stage's worst path, other branches of a net included.
-The single-bank table and the paragraph after it are from run record 16, and the table of every
-position and bank from run record 17.
+Both tables and the paragraphs after them are from run record 18.
 
-.. list-table:: Read of ``u_bank_lane0/u_sram2`` in run record 16 (south-west macro; address pins about 1,630 um from the port edge by the Specification's estimate, Floorplan, Partition)
+.. list-table:: Read of ``u_bank_lane0/u_sram2`` (south-west macro; address pins about 1,630 um from the port edge by the Specification's estimate, Floorplan, Partition)
    :header-rows: 1
    :widths: 5 22 37 10 10 8 8
 
@@ -328,64 +337,63 @@ position and bank from run record 17.
    * - 1
      - address to port
      - ``u_sequencer/rd_addr`` to ``rd_addr_q``
-     - 1,552
-     - 5.464
-     - 5.683
-     - 0.466
+     - 852
+     - 5.630
+     - 5.576
+     - 0.418
    * - 2
      - address to SRAM
      - ``rd_addr_q`` to ``u_sram2`` ``A_ADDR``
-     - 2,338
-     - 5.278
-     - 5.661
-     - 0.576
+     - 2,658
+     - 5.270
+     - 5.826
+     - 0.549
    * - 3
      - SRAM read
      - ``u_sram2`` to ``gen_capture[2].captured``
      - 46
-     - 9.222
-     - 1.865
+     - 9.266
      - 1.854
+     - 1.858
    * - 4
      - capture to bank output
      - ``captured`` to ``rd_data``
-     - 1,658
-     - 7.606
-     - 3.514
-     - 0.558
+     - 1,941
+     - 7.917
+     - 3.234
+     - 0.570
    * - 5
      - bank to crossbar
      - ``rd_data`` to ``u_crossbar/input_data``
-     - 772
-     - 5.460
-     - 5.723
-     - 0.220
+     - 845
+     - 5.508
+     - 5.646
+     - 0.251
    * - 6
      - crossbar turn
      - ``input_data`` to ``lane_in_data``
-     - 760
-     - 5.319
-     - 6.058
-     - 0.385
+     - 762
+     - 5.388
+     - 5.985
+     - 0.340
    * - 7
      - crossbar to lane
      - ``u_crossbar/lane_in_data`` to ``lane_in_data_q``
-     - 480
-     - 5.134
-     - 5.963
-     - 0.306
+     - 753
+     - 5.404
+     - 5.796
+     - 0.276
 
-By routed address wire on stage 2, the nearest bank of ``u_bank_lane0`` is ``u_sram0``
-(north-west), with 1,730 um and 5.923 ns of setup, and the farthest is ``u_sram3``
-(south-east), with 2,550 um and 5.877 ns. ``u_sram2`` has 2,338 um and the least stage-2
-setup of the four, 5.661 ns. The address stage has a whole cycle less the SRAM clock lead. The
-farthest bank's address arrives 0.27 ns after the nearest's, and its setup is 0.05 ns less.
-The SRAM read (stage 3) has the least setup of every bank's read, 1.86 to 1.98 ns, and does
-not follow the bank's distance, since each capture register stands in front of its SRAM's pin
-(32 to 46 um of wire). Stage 4 carries the distance back to the port edge with a whole cycle
-for it. So the farthest bank makes the read with the same seven stages as the nearest.
+By routed address wire on stage 2, the nearest bank of ``u_bank_lane0`` is ``u_sram1``, with
+1,782 um and 6.257 ns of setup, and the farthest is ``u_sram2``, with 2,658 um and the least
+stage-2 setup of the four, 5.826 ns. The address stage has a whole cycle less the SRAM clock
+lead. The farthest bank's address arrives 0.26 ns after the nearest's, and its setup is 0.43 ns
+less. The SRAM read (stage 3) has the least setup of every bank's read, 1.85 to 1.96 ns, and
+does not follow the bank's distance, since each capture register stands in front of its SRAM's
+pin (up to 46 um of wire). Stage 4 carries the distance back to the port edge with a whole
+cycle for it. So the farthest bank makes the read with the same seven stages as the nearest.
 
-.. list-table:: Every position and bank (worst stage of the read and of the write, run record 17)
+.. list-table:: Every position and bank (worst stage of the read and of the write)
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -397,36 +405,36 @@ for it. So the farthest bank makes the read with the same seven stages as the ne
      - Write hold (ns)
    * - ``u_bank_lane0``
      - 4
-     - 1.851
-     - 0.190
-     - 5.182
-     - 0.221
+     - 1.849
+     - 0.246
+     - 5.323
+     - 0.217
    * - ``u_bank_lane1``
      - 4
-     - 1.858
-     - 0.194
-     - 5.136
-     - 0.224
+     - 1.856
+     - 0.248
+     - 5.287
+     - 0.219
    * - ``u_bank_lane2``
      - 4
-     - 1.859
-     - 0.191
-     - 5.418
+     - 1.857
      - 0.224
+     - 5.516
+     - 0.220
    * - ``u_bank_lane3``
      - 4
-     - 1.857
-     - 0.190
-     - 5.427
-     - 0.223
+     - 1.855
+     - 0.235
+     - 5.518
+     - 0.219
 
-The tightest hold of every read is stage 5, from the partition's ``rd_data`` register to the
-top's ``u_crossbar/input_data``. Its data path is short (clock-to-output, the output buffer
-and two crossbar gates, about 0.29 ns at the fast corner), and the top's capture clock arrives
-after the partition's launch under the early and late derates. The write runs in four stages
-(``u_write_dist`` to the port registers ``wr_data_q`` and ``wr_addr_q``, then on to ``A_DIN``
-and ``A_ADDR``); over every position and bank its least setup is 5.136 ns and its least hold
-0.221 ns.
+The tightest hold of a read is stage 5, from the partition's ``rd_data`` register to the top's
+``u_crossbar/input_data``, in 14 of the 16 banks, and stage 4 in the other two. The data path
+of stage 5 is short (clock-to-output, the output buffer and two crossbar gates), and the top's
+capture clock arrives after the partition's launch under the early and late derates. The write
+runs in four stages (``u_write_dist`` to the port registers ``wr_data_q`` and ``wr_addr_q``,
+then on to ``A_DIN`` and ``A_ADDR``). Over every position and bank its least setup is 5.287 ns
+and its least hold 0.217 ns.
 
 
 Scan and test
@@ -438,7 +446,7 @@ chains are the top's chains ``4j`` to ``4j+3``, each from the top's ``scan_in`` 
 the partition's ``scan_in``/``scan_out`` ports to the top's ``scan_out`` pin, and two more
 chains hold the top's own flops.
 
-.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 17)
+.. list-table:: Chains as built (``scripts/scan_shift.sh`` on the final netlists, run record 18)
    :header-rows: 1
    :widths: 22 18 14 46
 
@@ -482,7 +490,7 @@ TopMetal2 straps join them by vias at every crossing and are fed at both ends on
 east die edges. The static drop limit of 3% a rail (Specification, Power) is shared, 2% inside
 the partition (fed at the crossings) and 1% at the top, since the two add.
 
-.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 17)
+.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 18)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -495,14 +503,14 @@ the partition (fed at the crossings) and 1% at the top, since the two add.
      - 3.28 mV (0.273%)
      - 2%
    * - ``mlc_top``
-     - 10.03 mV (0.836%)
+     - 10.08 mV (0.840%)
      - 10.90 mV (0.908%)
      - 1%
 
 The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.0 mW
-a partition and 542.3 mW for the block, which is well above the workload's figure and so
+a partition and 542.2 mW for the block, which is well above the workload's figure and so
 gives margin. Sign-off's power figure from the workload run's activity on the final netlists
-is 43.7 mW for one partition and 202.3 mW for the top with its four
+is 43.8 mW for one partition and 202.3 mW for the top with its four
 partitions.
 
 
@@ -519,7 +527,7 @@ them only where the partition leaves it free. The databases hold no fill. The si
 command's drc check runs the kit's main deck, its extra rules and its density deck on the
 filled GDS at both levels.
 
-.. list-table:: Global density after fill (sign-off density deck, run record 17)
+.. list-table:: Global density after fill (sign-off density deck, run record 18)
    :header-rows: 1
    :widths: 22 16 16 16 30
 
@@ -539,38 +547,38 @@ filled GDS at both levels.
      - at least 15%
      -
    * - Metal1
-     - 45.74%
-     - 46.50%
+     - 45.24%
+     - 46.02%
      - 35 to 60%
      -
    * - Metal2
-     - 40.92%
-     - 41.45%
+     - 39.61%
+     - 40.22%
      - 35 to 60%
      -
    * - Metal3
-     - 40.01%
-     - 40.60%
+     - 38.71%
+     - 39.42%
      - 35 to 60%
      -
    * - Metal4
-     - 48.32%
-     - 48.17%
+     - 46.93%
+     - 46.93%
      - 35 to 60%
      -
    * - Metal5
-     - 54.44%
-     - 55.65%
+     - 52.13%
+     - 53.53%
      - 35 to 60%
      -
    * - TopMetal1
-     - 49.76%
-     - 49.62%
+     - 49.44%
+     - 49.32%
      - 25 to 70%
      -
    * - TopMetal2
-     - 28.52%
-     - 53.32%
+     - 27.64%
+     - 52.51%
      - 25 to 70%
      - partition: fill outside the straps' bands; top: straps and fill
 
@@ -587,7 +595,7 @@ copy of the final database as grounded shapes on ``VSS`` and times the level aga
 same extraction. Floating fill couples less than grounded fill, so the true loss lies between
 zero and this bound.
 
-.. list-table:: Fill timing bound (``scripts/fill_timing.sh``, run record 17, ns)
+.. list-table:: Fill timing bound (``scripts/fill_timing.sh``, run record 18, ns)
    :header-rows: 1
    :widths: 22 19 19 20 20
 
@@ -597,19 +605,22 @@ zero and this bound.
      - Hold, no fill
      - Hold, grounded fill
    * - ``mlc_bank_lane``
-     - +0.084
-     - -0.324
+     - +0.103
+     - -0.307
      - +0.058
-     - +0.066
+     - +0.067
    * - ``mlc_top``
-     - +0.136
-     - -0.249
-     - +0.085
-     - +0.080
+     - +0.447
+     - +0.026
+     - +0.104
+     - +0.103
 
-The setup bound is larger than the margin at both levels, so this check fails and stands open.
-The hold loss is a few picoseconds. OpenROAD's extraction has no model of floating fill, and
-keeping fill off the wires of the layers above and below (tried on run 16's partition) left
+The closing ECO's sizing asks for the bound beyond each level's target (0.41 ns partition, 0.39
+ns top, ``flow/eco/fill_margin.mk``). The top reached it, so the top's margin covers grounded
+fill. The partition did not, and its half of the check fails and stands open: its sizing pass
+times resized nets on placement estimates, read the ask met after four cells, and gained 0.019
+ns. The hold loss is a few picoseconds. OpenROAD's extraction has no model of floating fill,
+and keeping fill off the wires of the layers above and below (tried on run 16's partition) left
 Metal1 to Metal4 at 24 to 34% against the kit's 35%.
 
 What a parent must still do:
@@ -619,7 +630,7 @@ What a parent must still do:
 - Check its own wires inside the outline against the block's fill on the merged GDS
   (``scripts/fill_edges.py`` does so for ``mlc_top``). A sign-off that takes the block as a
   checked black box does not see them meet. In run 17's GDS they met in 750 places, before the
-  10 um keep-out (run record 17, After the run).
+  10 um keep-out (run record 17, After the run), and in run 18's in none.
 - Add the seal ring and the chip's own fill, and run the kit's density deck on the chip.
 
 What a parent must not do:
@@ -680,9 +691,12 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
 
 The constraints for the netlist name internal register clock pins as the reference of each port
 delay (the mean clock arrival, as the budgets count it). Those for a view give each delay from
-the clock edge with that corner's mean arrival added, name ports only, and leave out the
-exceptions between internal registers, which a view does not hold. The mean is stated in the
-file's first line.
+the clock edge, name ports only, and leave out the exceptions between internal registers, which
+a view does not hold. In place of the reference pin they add that corner's mean register
+arrival to each input delay and take it from each output delay. The mean is the one the view's
+arcs see, from a clock pin without a driver, and is derated late for a maximum delay and early
+for a minimum, as the netlist's timing derates a reference pin's arrival. The mean and the
+derates are stated in the file's first line.
 
 Timing views
 ------------
@@ -705,7 +719,7 @@ view step now corrects: clock-to-output up to 0.10 ns pessimistic from the doubl
 arcs up to 0.62 ns optimistic on ``scan_en`` (0.13 ns on functional inputs) for want of
 derates, and the top's clock tree paths 0.94 ns short.
 
-.. list-table:: Largest difference, view less netlist (``scripts/view_check.sh``, run record 17, ns)
+.. list-table:: Largest difference, view less netlist (``scripts/view_check.sh``, run record 18, ns)
    :header-rows: 1
    :widths: 22 16 16 16 15 15
 
@@ -718,37 +732,37 @@ derates, and the top's clock tree paths 0.94 ns short.
    * - ``mlc_bank_lane`` slow
      - +0.0000
      - +0.0000
-     - -0.0053
+     - -0.0049
      - +0.0000
      - +0.0000
    * - ``mlc_bank_lane`` typ
      - +0.0000
      - +0.0000
-     - -0.0071
+     - -0.0065
      - +0.0000
      - +0.0000
    * - ``mlc_bank_lane`` fast
      - +0.0000
      - +0.0000
-     - -0.0080
+     - -0.0074
      - +0.0000
      - +0.0000
    * - ``mlc_top`` slow
      - +0.0000
      - +0.0000
-     - -0.0025
+     - -0.0027
      - +0.0000
      - +0.0000
    * - ``mlc_top`` typ
      - +0.0000
      - +0.0000
-     - -0.0028
+     - -0.0033
      - +0.0000
      - +0.0000
    * - ``mlc_top`` fast
      - +0.0000
      - +0.0000
-     - -0.0037
+     - -0.0043
      - +0.0000
      - +0.0000
 
@@ -757,13 +771,59 @@ the same procedure. Their agreement shows that the netlist with its SPEF times a
 database does.
 
 
+Since run 18 the check also times each view with its hand-off constraints, on a design that
+holds one instance of the view, against the level's netlist and SPEF with the netlist's
+constraints, and compares the worst setup and hold slack at every port. The two may differ by
+how far the reference register lies from the mean, so the bound is 20 ps plus the spread of
+the registers' clock arrivals. On run 18's hand-off, written before commit 5a9a0e4, it found
+the output delays off by twice the mean (4.24 ns at the partition's ``lane_out_q[2]``, slow).
+With the hand-off constraints rebuilt at that commit:
+
+.. list-table:: Port slacks, view with its constraints less netlist with its own (func, run record 18, ns)
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Level and corner
+     - Setup, largest
+     - Hold, largest
+     - Bound
+     - Result
+   * - ``mlc_bank_lane`` slow
+     - +0.193
+     - +0.172
+     - 1.298
+     - within
+   * - ``mlc_bank_lane`` fast
+     - -0.079
+     - +0.072
+     - 0.608
+     - within
+   * - ``mlc_top`` slow
+     - -1.542 (``rst_n``)
+     - +5.789 (``hrdata[7]``)
+     - 2.990
+     - hold fails
+   * - ``mlc_top`` fast
+     - -0.302 (``rst_n``)
+     - +2.074 (``hrdata[7]``)
+     - 1.370
+     - hold fails
+
+The partition's remaining differences are smaller than the delay of the clock port's driver
+(0.27 ns on the mean at slow), which the netlist's constraints model and the view leaves to the
+parent's tree. They were not taken apart further. At the top, 16 of the 32 ``hrdata`` bits,
+``hresp`` and ``hreadyout`` read hold up to 5.79 ns better on the view, while
+their setup agrees within 0.03 ns: the view's clock-to-output there is the latest path, and
+the netlist's earliest path is far shorter. A parent that times hold at these outputs with the
+view is optimistic by up to 2.07 ns at the fast corner and must take the netlist or add that
+margin. ``rst_n`` is timed by a maximum delay in the netlist's constraints, which name internal
+registers and so are left out of the view's. Every other port of both levels agrees within
+0.2 ns.
+
 What was not checked on these views:
 
-- The fill's effect on timing is bounded, not measured (Fill and density), and the bound is
-  larger than the setup margin.
+- The partition's fill effect on timing is bounded, not measured (Fill and density), and the
+  bound is larger than its setup margin.
 - The partition's abstract does not obstruct TopMetal2, which holds its fill outside the
   straps' bands.
-- The view constraints add the mean clock arrival, where the constraints for the netlist take
-  each reference pin's own early and late arrival, so the two can differ by that spread (about
-  0.1 ns at the slow corner). They were read onto the views with no missing object, and were
-  not timed against the netlist's.
+- No view for early analysis gives the top's earliest clock-to-output at the AHB outputs.

@@ -233,7 +233,7 @@ from the parent's own registers' mean arrival, so that the registers on both sid
 edge together. The Liberty views give the same figure as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` (the latest and earliest register).
 
-.. list-table:: Clock insertion delay of ``mlc_top``, port to register, flat timing (run record 17)
+.. list-table:: Clock insertion delay of ``mlc_top``, port to register, flat timing (run record 18)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -246,34 +246,36 @@ edge together. The Liberty views give the same figure as ``max_clock_tree_path``
    * - ``clk``
      - slow
      - 29,544
-     - 2.878 ns
-     - 3.100 ns
-     - 3.374 ns
+     - 2.960 ns
+     - 3.168 ns
+     - 3.439 ns
    * - ``clk``
      - fast
      - 29,544
-     - 1.339 ns
-     - 1.433 ns
-     - 1.560 ns
+     - 1.381 ns
+     - 1.481 ns
+     - 1.618 ns
    * - ``hclk``
      - slow
      - 854
-     - 0.735 ns
-     - 0.880 ns
-     - 0.906 ns
+     - 0.739 ns
+     - 0.878 ns
+     - 0.900 ns
    * - ``hclk``
      - fast
      - 854
-     - 0.319 ns
+     - 0.324 ns
      - 0.383 ns
-     - 0.407 ns
+     - 0.400 ns
 
 The ``clk`` figures hold every register of the block, the four partitions' included. The
 hand-off writes each mode's constraints twice. ``mlc_top_func.sdc`` and ``mlc_top_shift.sdc``
 name internal register clock pins as the reference of every port delay, so they serve only with
 the netlist and its SPEF. ``mlc_top_MODE_CORNER_view.sdc`` gives the same delays from the clock
-edge with the mean arrival of that corner added, names ports only and serves with the Liberty
-view of the same corner.
+edge, names ports only and serves with the Liberty view of the same corner. In it the mean
+register arrival that the view's own arcs see (clock pin without a driver) is added to every
+input delay and taken from every output delay, derated late for a maximum and early for a
+minimum as the netlist's timing derates a reference pin.
 
 
 West port

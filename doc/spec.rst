@@ -737,7 +737,7 @@ its timing model, so partition registers and the top's crossbar registers see
 the edge together. On the routed, extracted design the partition registers'
 mean arrival lies within 0.174 ns (2% of the period) of the top registers' mean
 in every position at both corners (Lacombe-MLC integration notes, Clocking at the
-boundary; run record 17). Every partition port is registered at the port edge, so one
+boundary; run record 18). Every partition port is registered at the port edge, so one
 set of port budgets holds in all four positions.
 
 Inside the partition the SRAM clocks are taken from an earlier point of the
@@ -760,7 +760,7 @@ beside the sink (2 sinks in the lane in run records 08 to 10). The top's tree me
 each partition's ``clk`` pin early by the partition's insertion delay from its
 timing view.
 
-.. list-table:: Partition clock as built (run record 17, extracted)
+.. list-table:: Partition clock as built (run record 18, extracted)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -774,19 +774,19 @@ timing view.
      - 2.115 ns
      - 0.448 ns
      - 1.844 ns
-     - 2.099 ns
+     - 2.100 ns
      - 0.69 to 0.80 ns
    * - typical
      -
      -
-     - 1.192 ns
-     - 1.344 ns
+     - 1.191 ns
+     - 1.350 ns
      -
    * - fast
      - 0.915 ns
-     - 0.192 ns
+     - 0.196 ns
      - 0.827 ns
-     - 0.933 ns
+     - 0.940 ns
      - 0.31 to 0.35 ns
 
 The first two columns are timed with the SDC's ``sg13g2_buf_4`` on the ``clk``
@@ -796,7 +796,7 @@ Skew is the spread of register arrivals, the SRAMs left out. The lead is the
 SRAM clock pin's arrival against the mean arrival at its 64 capture registers.
 It scales with the register tree's insertion delay, at 33 to 39% of it at
 both corners. Every SRAM path meets setup and hold at both corners with it
-(run record 17: sign-off at both corners), so the plan's 0.9 ns stays a working
+(run record 18: sign-off at both corners), so the plan's 0.9 ns stays a working
 figure, not a limit.
 
 
@@ -952,7 +952,7 @@ rows just in front of the ``A_DOUT`` pin that feeds them, with their clock
 gate in the middle. Placement alone had drawn them towards the lane and left the
 west SRAMs' outputs driving about 1 mm of wire (72.5 fF against the SRAM's
 64 fF in run record 07). As placed and routed, no ``A_DOUT`` carries more than 13.4 fF at
-the slow corner (run record 17).
+the slow corner (run record 18).
 
 The port edge carries 290 pins (187 inputs including ``clk``, 103 outputs). At
 the 0.42 um pitch of Metal3 they need about 122 um of the 807 um band.

@@ -279,3 +279,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
      - 355,110 (sign-off cell_area_um2)
+   * - 18
+     - 75a2287
+     - mlc_bank_lane
+     - clean checkout on a new machine, one make signoff; whole sign-off PASS with extra rules and density; fill timing bound FAIL (-0.307 ns with grounded fill)
+     - +0.103 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density)
+     - 854,650 (sign-off cell_area_um2)
+   * - 18
+     - 75a2287
+     - mlc_top
+     - clean checkout, one make signoff; whole sign-off PASS with extra rules and density; fill edges 0 items; budget check FAIL (lane_out at u_bank_lane3, -0.614 ns)
+     - +0.444 (sign-off)
+     - 0
+     - +0.104
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
+     - 354,720 (sign-off cell_area_um2)

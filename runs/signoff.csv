@@ -1,28 +1,28 @@
 name,figure,value
 mlc_bank_lane,bench_group_cycles,7278
-mlc_bank_lane,cell_area_um2,854640
+mlc_bank_lane,cell_area_um2,854653
 mlc_bank_lane,core_area_um2,2.58569e+06
 mlc_bank_lane,die_area_um2,2.63493e+06
 mlc_bank_lane,excepted_endpoints,0
 mlc_bank_lane,exceptions,1
-mlc_bank_lane,hold_slack_ns,0.069206
+mlc_bank_lane,hold_slack_ns,0.070067
 mlc_bank_lane,period_ns,8.695
-mlc_bank_lane,power_mw,43.7477
-mlc_bank_lane,setup_slack_ns,0.084145
+mlc_bank_lane,power_mw,43.7531
+mlc_bank_lane,setup_slack_ns,0.102628
 mlc_bank_lane,synth_cells,33344
 mlc_bank_lane,timed_endpoints,38230
-mlc_bank_lane,wire_length_um,2.80913e+06
+mlc_bank_lane,wire_length_um,2.80966e+06
 mlc_top,bench_group_cycles,7278
-mlc_top,cell_area_um2,355109
+mlc_top,cell_area_um2,354721
 mlc_top,core_area_um2,1.19678e+07
 mlc_top,die_area_um2,1.19678e+07
-mlc_top,excepted_endpoints,5774
+mlc_top,excepted_endpoints,5756
 mlc_top,exceptions,17
-mlc_top,hold_slack_ns,0.085308
+mlc_top,hold_slack_ns,0.1042
 mlc_top,max_delays_ns,48.695
 mlc_top,period_ns,8.695
-mlc_top,power_mw,202.336
-mlc_top,setup_slack_ns,0.135746
+mlc_top,power_mw,202.267
+mlc_top,setup_slack_ns,0.444097
 mlc_top,synth_cells,15301
-mlc_top,timed_endpoints,21414
-mlc_top,wire_length_um,1.79118e+06
+mlc_top,timed_endpoints,21405
+mlc_top,wire_length_um,1.79066e+06
