@@ -275,4 +275,17 @@ Work on this run's build after the run, at later commits:
 Release
 -------
 
-@RELEASE@
+``signoff run signoff/NAME.toml -j 5 --release --out build/signoff/release2_NAME`` on this run's
+build, from a checkout of f23d2ae, which holds this run's ``runs/signoff.csv``::
+
+  SIGNOFF PASS mlc_bank_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS mlc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+A first pair of release runs, from a checkout of 5a9a0e4, compared against run 17's
+``runs/signoff.csv`` and so failed the top's record item (``setup_slack_ns: 0.4441, recorded as
+0.13575``, and ``excepted_endpoints: 5756, recorded as 5774``); the partition's passed.
+
+CI (``.ci/run``) from a fresh clone of f23d2ae with an empty HOME passed in 9.0 minutes.
+
+Not run or not checked: a slew margin at global route; a view for early analysis; ECO rounds
+that go on while the fill margin is unmet; holding the top's repair to the partition budgets.

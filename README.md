@@ -19,7 +19,8 @@ checks fail and are listed in `signoff/pending`: the partition's setup margin do
 its fill timing bound with grounded fill (the top's now does), the top's paths after the
 `lane_out` outputs of `u_bank_lane3` take more than the partition's budget gives them, and,
 found after the run by a new comparison, the top's timing view reads hold at the AHB outputs
-optimistically (Closed and open). Figures come from run 18 (commit 75a2287) unless a row names another run.
+optimistically (Closed and open). Figures come from run 18 (commit 75a2287) unless a row
+names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -136,6 +137,8 @@ Closed in run 18 (run record `runs/18_closing_run.rst`) and after it:
   extra bench of the partition's configuration) drives the partition's own ports and catches
   both, which no port of the top shows (30 of 30 and 20 of 20 with it).
 - The single-bank path table of the integration notes is restated from run 18.
+- CI (`.ci/run`, `make ci`) passed in 9.0 minutes from a fresh clone of f23d2ae with an empty
+  HOME; the commits after it change only documents.
 - Closures of run 17 stand: antenna data in both abstracts, the clock offset between the levels
   (partition less top -0.034 to -0.065 ns slow, +0.034 to +0.069 ns fast in run 18, within
   0.174 ns), the timing views read back at every corner (within 8 ps in run 18), the layer RC
@@ -182,8 +185,9 @@ so no test was added:
   are valid. Every lane gets every batch from the same read, so lane 0 is never busy while
   lane 1 is idle. A check that the lanes stay in step would catch it, but the bench may not
   reach inside the design, and the top's mutant runs flatten it.
-- Partition 94 and 104 are caught only by the partition's own bench, which the release bars do
-  not count.
+
+Partition survivors 94 and 104 are caught only by the partition's own bench, which the release
+bars do not count.
 
 ## Release
 
@@ -192,10 +196,11 @@ Release 1.3 is the commit that holds run 18's records (the README's last commit 
 checkout, with the hand-off constraints rebuilt at commit 5a9a0e4. It adds the fill's edge
 keep-out, the ECO's fill margin, corrected view constraints with their port-by-port check, and
 the partition testbench. `signoff run signoff/NAME.toml --release` was run at both levels on
-run 18's build (@RELEASE@). Open at release 1.3: the `lane_out` budget at position 3, the top
+run 18's build from a checkout of f23d2ae (`SIGNOFF PASS mlc_bank_lane`, 30 items; `SIGNOFF PASS
+mlc_top`, 31 items). Open at release 1.3: the `lane_out` budget at position 3, the top
 view's hold at the AHB outputs, the partition's fill timing bound and the partition's TopMetal2
-obstruction (above). Release 1.2's
-GDS (below) carries the fill fault at the partition edges and must not go to tape-out.
+obstruction (above). Release 1.2's GDS (below) carries the fill fault at the partition edges
+and must not go to tape-out.
 
 Release 1.2 is commit 5d30d6e (tag `v1.2`), which holds run 17's records; the design
 and flow are those of commit 5e3bf27, built in run 17 from a clean checkout. It adds fill and
