@@ -191,8 +191,8 @@ bars do not count.
 
 ## Release
 
-Release 1.3 is the commit that holds run 18's records (the README's last commit before the tag
-`v1.3`); the design and flow are those of commit 75a2287, built in run 18 from a clean
+Release 1.3 is commit 4a8903c (tag `v1.3`), which holds run 18's records; the design and flow
+are those of commit 75a2287, built in run 18 from a clean
 checkout, with the hand-off constraints rebuilt at commit 5a9a0e4. It adds the fill's edge
 keep-out, the ECO's fill margin, corrected view constraints with their port-by-port check, and
 the partition testbench. `signoff run signoff/NAME.toml --release` was run at both levels on
