@@ -153,7 +153,9 @@ TOP = build/mlc_top
 TOP_FLOW = flow/mlc_top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP)
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/mlc_top/base
-TOP_SETUP = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.mk $(TOP_FLOW)/straps.mk $(TOP_FLOW)/mlc_top.sdc $(FLOW_LIB)
+# The top's flow times the partitions by the budgets of the partition's SDC once the tree is built.
+TOP_SETUP = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.mk $(TOP_FLOW)/straps.mk $(TOP_FLOW)/mlc_top.sdc $(FLOW_LIB) \
+  $(TOP_FLOW)/budgets.tcl $(BANK_FLOW)/mlc_bank_lane.sdc
 
 $(TOP)/synth.stamp: $(RTL) $(TOP_SETUP) $(TOP_FLOW)/synth.tcl FORCE
 	$(stamp)
@@ -199,7 +201,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 
 # The top's GDS takes the partition's own, SRAMs included, and its ECO times the partitions
 # by their final views.
-$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/mlc_top.sdc $(ECO_INPUTS) flow/fill/fill.py FORCE
+$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_SETUP) $(ECO_INPUTS) flow/fill/fill.py FORCE
 	$(stamp)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp

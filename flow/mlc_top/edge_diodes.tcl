@@ -41,3 +41,9 @@ global_connect
 detailed_placement
 check_placement
 puts "partition edge diodes: $::diode_count"
+
+# PARTITION BUDGETS
+# The stage reads the constraints that the tree stage wrote out, which hold none of the budget
+# values that the tree stage gave the partitions (flow/mlc_top/budgets.tcl), so the repair after
+# global routing gets them again here.
+source [file join [file dirname [info script]] budgets.tcl]

@@ -161,3 +161,11 @@ set_false_path -hold -from $commit_pending -to [get_clocks clk] ;# pending commi
 set committed_set [clock_registers hclk *committed_*]
 set_max_delay -ignore_clock_latency $core_period -from $committed_set -to [get_clocks clk] ;# committed set, held still by the load handshake
 set_false_path -hold -from $committed_set -to [get_clocks clk] ;# committed set, asynchronous clocks
+
+# PARTITION BUDGETS
+# Once the tree is built, the flow times each partition by the port budgets of the partition's
+# SDC rather than by its timing view, so that the top's repair keeps to them
+# (flow/mlc_top/budgets.tcl). Sign-off, the views and the hand-off name a mode and skip this.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  source [file join [file dirname [info script]] budgets.tcl]
+}
