@@ -209,9 +209,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp
 
 # TOP VIEWS
 TOP_SPEF = $(foreach corner,$(BANK_CORNERS),$(TOP)/abstract/mlc_top_$(corner).spef)
-TOP_VIEWS = $(addprefix $(TOP)/abstract/mlc_top,.lef _slow.lib _typ.lib _fast.lib)
+# Each corner also has an early view, the minimum library for a parent's hold analysis.
+TOP_VIEWS = $(addprefix $(TOP)/abstract/mlc_top,.lef _slow.lib _typ.lib _fast.lib _slow_early.lib _typ_early.lib _fast_early.lib)
 
-$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl scripts/view_check.tcl FORCE
+$(TOP)/abstract.stamp: $(TOP_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/mlc_top.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl flow/handoff/early_view.tcl scripts/view_check.tcl FORCE
 	$(stamp)
 
 $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
@@ -242,6 +243,7 @@ define handoff_level
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	for corner in $(BANK_CORNERS); do [ ! -f $(3)/$(1)_$${corner}_early.lib ] || cp $(3)/$(1)_$${corner}_early.lib $(HANDOFF)/$(1)/; done
 	for corner in $(BANK_CORNERS); do cp $(3)/$(1)_$$corner.spef $(HANDOFF)/$(1)/; done
 	for mode in func shift; do \
 	  sdc=flow/$(1)/$(1).sdc; [ ! -f flow/$(1)/$(1)_$$mode.sdc ] || sdc="$$sdc flow/$(1)/$(1)_$$mode.sdc"; \

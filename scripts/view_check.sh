@@ -3,12 +3,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/view_check.sh [--fault shifted-arc|netlist-sdc|late-inputs] [--levels LEVELS] [--corners CORNERS]" >&2
+  echo "usage: scripts/view_check.sh [--fault shifted-arc|netlist-sdc|late-inputs|late-as-early] [--levels LEVELS] [--corners CORNERS]" >&2
   echo "  BUILD (default build) holds the level folders and signoff/, HANDOFF (default BUILD/handoff)" >&2
   echo "  the constraints for the views, OUT the tables and logs" >&2
   echo "  --fault shifted-arc moves one setup arc of each view by 0.1 ns, netlist-sdc reads the" >&2
   echo "  netlist's constraints onto the view, late-inputs adds 2.0 ns (about twice a mean arrival)" >&2
-  echo "  to every input delay of the view's constraints" >&2
+  echo "  to every input delay of the view's constraints, late-as-early reads the top's view in place" >&2
+  echo "  of its early view" >&2
   exit 2
 }
 
@@ -24,7 +25,7 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-case "$fault" in "" | shifted-arc | netlist-sdc | late-inputs) ;; *) usage ;; esac
+case "$fault" in "" | shifted-arc | netlist-sdc | late-inputs | late-as-early) ;; *) usage ;; esac
 
 build=${BUILD:-build}
 handoff=${HANDOFF:-$build/handoff}
@@ -67,8 +68,15 @@ jobs_failed=0
 run_tables() {
   local level=$1 corner=$2 stem=$out/${1}_$2
   local view=$build/$level/abstract/${level}_$corner.lib
+  # The top also has an early view, the minimum library for hold, with the earliest
+  # clock-to-output at each output.
+  local early=""
+  if [ "$level" = mlc_top ]; then
+    early=$build/$level/abstract/${level}_${corner}_early.lib
+    [ "$fault" = late-as-early ] && early=$view
+  fi
   local common=(LEVEL=$level NETLIST=$build/signoff/$level/layout/final.v SPEF=$build/$level/abstract/${level}_$corner.spef
-    SDC=flow/$level/$level.sdc "LIBS=$(libraries "$level" "$corner")")
+    SDC=flow/$level/$level.sdc "LIBS=$(libraries "$level" "$corner")" EARLY_OUTPUTS=$([ -n "$early" ] && echo 1 || echo 0))
   session "$stem.netlist.log" STEP=netlist "${common[@]}" OUT="$stem.netlist.txt" || return 1
   session "$stem.underated.log" STEP=netlist DERATE=0 "${common[@]}" OUT="$stem.underated.txt" || return 1
   if [ "$fault" = shifted-arc ]; then
@@ -80,6 +88,13 @@ run_tables() {
     view=$stem.shifted.lib
   fi
   session "$stem.view.log" STEP=view LEVEL=$level VIEW="$view" NETLIST_TABLE="$stem.netlist.txt" OUT="$stem.view.txt" || return 1
+  rm -f "$stem.early.txt"
+  if [ -n "$early" ]; then
+    session "$stem.early.log" STEP=view VIEW_KIND=early LEVEL=$level VIEW="$early" NETLIST_TABLE="$stem.netlist.txt" \
+      OUT="$stem.early.txt" || return 1
+  fi
+  local early_env=()
+  [ -z "$early" ] || early_env=(EARLY_VIEW="$early")
 
   # Constraints for the view, read with the view and the standard cells only, and the port
   # slacks that they give against those of the netlist with its own constraints
@@ -91,7 +106,7 @@ run_tables() {
       awk '$1 == "set_input_delay" && $2 ~ /^-?[0-9.]+$/ { $2 = sprintf("%.4f", $2 + 2.0) } { print }' "$sdc" > "$stem.$mode.late.sdc"
       sdc=$stem.$mode.late.sdc
     fi
-    env PORT_STEP=view LEVEL=$level "LIBS=$kit/sg13g2_stdcell_${cell_lib[$corner]}.lib $view" VIEW_SDC="$sdc" \
+    env PORT_STEP=view LEVEL=$level "LIBS=$kit/sg13g2_stdcell_${cell_lib[$corner]}.lib $view" "${early_env[@]}" VIEW_SDC="$sdc" \
       OUT="$stem.$mode.sdc.log" PORTS_OUT="$stem.$mode.view_ports.txt" \
       sta -no_init -exit scripts/view_ports.tcl 2>&1 | grep -E "^(/|ERROR|Warning|Error)"
     [ "${PIPESTATUS[0]}" = 0 ] || { echo "ERROR: $sdc does not stand with the view"; status=1; }
@@ -136,8 +151,10 @@ for pair in $pairs; do
     status=1
     continue
   fi
+  views="$stem.view.txt"
+  [ ! -f "$stem.early.txt" ] || views="$views $stem.early.txt"
   STEP=compare LABEL="$label" TOLERANCE=$tolerance NETLIST_TABLE="$stem.netlist.txt" UNDERATED_TABLE="$stem.underated.txt" \
-    VIEW_TABLE="$stem.view.txt" sta -no_init -exit scripts/view_check.tcl 2>&1 | grep -E "^(mlc_|MISSING|ERROR)"
+    VIEW_TABLE="$views" sta -no_init -exit scripts/view_check.tcl 2>&1 | grep -E "^(mlc_|MISSING|ERROR)"
   [ "${PIPESTATUS[0]}" = 0 ] || status=1
 done
 echo "port slacks, view with its constraints minus netlist with its own, bound $tolerance ns plus the registers' clock spread"

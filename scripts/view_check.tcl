@@ -235,6 +235,15 @@ proc time_netlist {} {
         set clock [get_name [get_property $path_end startpoint_clock]]
         puts $table [list output $name $rf $clock [sta::time_sta_ui [$path_end data_arrival_time]]]
       }
+      # A level with an early view also gets the earliest clock-to-output from each clock.
+      if {[setting EARLY_OUTPUTS 0]} {
+        foreach clock [all_clocks] {
+          foreach path_end [find_timing_paths -from $clock -${rf}_to $port -path_delay min -group_path_count 1] {
+            if {[$path_end is_unconstrained]} continue
+            puts $table [list output_min $name $rf [get_name $clock] [sta::time_sta_ui [$path_end data_arrival_time]]]
+          }
+        }
+      }
     }
   }
 
@@ -266,6 +275,8 @@ proc numbers {text} {
 proc read_view {} {
   set level [setting LEVEL]
   set view [need_file [setting VIEW]]
+  # An early view gives only its clock-to-output figures, as the earliest ones.
+  set early [expr {[setting VIEW_KIND late] eq "early"}]
   read_liberty $view
   if {[get_lib_cells -quiet */$level] eq ""} {
     error "$view has no cell $level"
@@ -317,6 +328,10 @@ proc read_view {} {
     }
     if {[regexp {^values\((.*)\);} $line -> text] && $table_kind ne ""} {
       set values [numbers $text]
+      if {$early && $type ne "rising_edge"} {
+        set table_kind ""
+        continue
+      }
       switch -- $type {
         setup_rising { puts $table [list setup $pin $table_kind $related [lindex $values 0]] }
         hold_rising { puts $table [list hold $pin $table_kind $related [lindex $values 0]] }
@@ -327,7 +342,8 @@ proc read_view {} {
             error "no load for output $pin"
           }
           set load [expr {$capacitance + [dict get $loads $pin]}]
-          puts $table [list output $pin $table_kind $related [interpolate $axis $values $load]]
+          puts $table [list [expr {$early ? "output_min" : "output"}] $pin $table_kind $related \
+            [interpolate $axis $values $load]]
         }
         default { error "timing type $type at $pin is not compared" }
       }
@@ -346,7 +362,11 @@ proc check_view_sdc {} {
   foreach library [setting LIBS] {
     read_liberty [need_file $library]
   }
-  set cell [get_lib_cells -quiet */$level]
+  # A level's early view is its minimum library.
+  if {[info exists ::env(EARLY_VIEW)]} {
+    read_liberty -min [need_file $::env(EARLY_VIEW)]
+  }
+  set cell [lindex [get_lib_cells -quiet */$level] 0]
   if {$cell eq ""} {
     error "no Liberty cell $level"
   }
@@ -440,7 +460,10 @@ proc compare {} {
       dict set netlist $key $value
     }
   }
-  set view [read_table [setting VIEW_TABLE]]
+  set view {}
+  foreach file [setting VIEW_TABLE] {
+    set view [dict merge $view [read_table $file]]
+  }
   set failed 0
   set missing 0
   foreach key [lsort -unique [concat [dict keys $netlist] [dict keys $view]]] {
@@ -458,7 +481,14 @@ proc compare {} {
     }
     incr count($kind)
   }
-  foreach kind {setup hold output tree_max tree_min} {
+  set kinds {setup hold output tree_max tree_min}
+  foreach key [concat [dict keys $netlist] [dict keys $view]] {
+    if {[lindex $key 0] eq "output_min"} {
+      lappend kinds output_min
+      break
+    }
+  }
+  foreach kind $kinds {
     if {![info exists worst($kind)]} {
       puts [format "%-22s %-9s no figures" $label $kind]
       set failed 1

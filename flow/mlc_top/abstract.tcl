@@ -37,6 +37,11 @@ derate_view_checks $::env(VIEWS)/mlc_top_$corner.lib
 # The partitions' insertion is left out of the view's clock tree paths, which end at their pins.
 restate_clock_tree $::env(VIEWS)/mlc_top_$corner.lib
 
+# The early view, the minimum library for a parent's hold analysis (flow/handoff/early_view.tcl).
+# restate_clock_tree has unset the derates, as the view's arcs are timed.
+source [file join [file dirname [info script]] .. handoff early_view.tcl]
+write_early_view $::env(VIEWS)/mlc_top_$corner.lib $::env(VIEWS)/mlc_top_${corner}_early.lib mlc_top_${corner}_early
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_top_bare.lef
 }
