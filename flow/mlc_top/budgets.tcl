@@ -16,6 +16,12 @@
 # it in flat timing. The values are budgets, not delays of cells, so the partition instances
 # take no derate. Scan ports are left to their views: they are timed in shift mode. Sign-off
 # and the timing views never read this file; they time the partition by its view.
+# The minima wait for the routed design, whose parasitics the ECO extracts. At the tree stage
+# the placement estimates read 309 hold misses, nearly all at partition inputs, and the repair
+# put 390 delay cells in front of the partition inputs, in clusters along the partition edges
+# that raised the top's static VDD drop to 1.368% (run 19). On run 18's routed top, which has
+# no such cell, the input minima as given here left no negative slack at any of the 744
+# partition inputs, and 29 under the ECO's hold margin of 0.07 ns.
 namespace eval ::partition_budgets {
   variable here [file dirname [file normalize [info script]]]
   variable excluded {clk scan_en scan_in scan_out}
@@ -133,9 +139,23 @@ namespace eval ::partition_budgets {
     error "no view $name among the flow's Liberty files"
   }
 
+  # A signal net with a detailed route.
+  proc routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   proc apply {} {
     variable here
     variable excluded
+    set sides {output max input max}
+    if {[routed]} {
+      lappend sides output min input min
+    }
     lassign [read_sdc_budgets [file join $here .. mlc_bank_lane mlc_bank_lane.sdc]] delays clock
     set period [dict get $clock period]
     set setup_uncertainty [dict get $clock setup]
@@ -148,15 +168,17 @@ namespace eval ::partition_budgets {
     if {![llength $instances]} {
       error "no mlc_bank_lane instance"
     }
-    set_timing_derate -early 1.0 -cell_delay $instances
     set_timing_derate -late 1.0 -cell_delay $instances
+    if {"min" in $sides} {
+      set_timing_derate -early 1.0 -cell_delay $instances
+    }
     set count 0
     foreach corner {slow fast} {
       set inserted [insertion $corner]
       foreach instance $instances {
         set name [get_full_name $instance]
         set clock_pin [get_pins $name/clk]
-        foreach {direction side} {output max output min input max input min} {
+        foreach {direction side} $sides {
           dict for {pattern budget} [dict get $delays $direction $side] {
             regsub {\[.*$} $pattern {} base
             if {$base in $excluded} continue
@@ -187,8 +209,8 @@ namespace eval ::partition_budgets {
         }
       }
     }
-    puts [format "partition budgets: %d arcs and checks of %d instances at corners slow and fast" \
-      $count [llength $instances]]
+    puts [format "partition budgets: %d arcs and checks of %d instances at corners slow and fast, %s" \
+      $count [llength $instances] [expr {[llength $sides] == 8 ? "maxima and minima" : "maxima only, before routing"}]]
   }
 }
 
