@@ -4,8 +4,11 @@ Lacombe-MLC integration notes
 
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
-needs to place and time it. Every figure comes from run record 18 at commit 75a2287, the
-closing run, unless a row, a caption or a paragraph names another source. Function, ports and registers are in the
+needs to place and time it. Every figure comes from run record 18 at commit 75a2287 unless a
+row, a caption or a paragraph names another source. Runs 19 and 20 left the partition as run 18
+built it and rebuilt the top (run record 20, commit b91a8fd, the latest build); the port
+budgets, the early views and the fill timing bound are restated from run 20, and the other
+tables about the top are run 18's and not yet restated. Function, ports and registers are in the
 Specification and the Interface document.
 
 
@@ -230,7 +233,7 @@ fast corner for the minima, and fails on a negative margin. Inputs are read at t
 pin inside the partition and outputs at the output buffer, since OpenSTA gives a hierarchical
 pin no timing. That leaves out the few microns of wire between the port and that pin.
 
-.. list-table:: Budget check, worst margin and port group by position (run record 18)
+.. list-table:: Budget check, worst margin and port group by position (run record 20)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -240,42 +243,46 @@ pin no timing. That leaves out the few microns of wire between the port and that
      - Input min, fast
      - Output min, fast
    * - ``u_bank_lane0``
-     - 0.304 ``wr_data[*]``
-     - 0.476 ``lane_need``
-     - 0.004 ``lane_in_valid``
-     - 0.163 ``rd_data[*]``
+     - 0.313 ``wr_data[*]``
+     - 0.504 ``lane_need``
+     - 0.034 ``lane_in_data[*]``
+     - 0.180 ``rd_data[*]``
    * - ``u_bank_lane1``
-     - 0.270 ``wr_data[*]``
-     - 0.223 ``rd_valid``
-     - 0.009 ``lane_in_valid``
-     - 0.162 ``rd_data[*]``
+     - 0.278 ``wr_data[*]``
+     - 0.527 ``rd_valid``
+     - 0.036 ``lane_in_data[*]``
+     - 0.195 ``rd_data[*]``
    * - ``u_bank_lane2``
-     - 0.236 ``cfg_addr[*]``
-     - 0.240 ``lane_out_q[*]``
-     - 0.033 ``lane_in_valid``
-     - 0.137 ``rd_data[*]``
+     - 0.409 ``cfg_addr[*]``
+     - 0.541 ``lane_out_i[*]``
+     - 0.030 ``lane_in_data[*]``
+     - 0.190 ``rd_data[*]``
    * - ``u_bank_lane3``
-     - 0.246 ``cfg_addr[*]``
-     - **-0.614** ``lane_out_i[*]``
-     - 0.019 ``lane_in_valid``
-     - 0.141 ``rd_data[*]``
+     - 0.417 ``cfg_addr[*]``
+     - 0.119 ``lane_out_i[*]``
+     - 0.025 ``lane_in_data[*]``
+     - 0.196 ``rd_data[*]``
 
-The check fails at ``u_bank_lane3``: the top's paths after ``lane_out_i`` and ``lane_out_q``
-need 0.614 and 0.399 ns more than the budget of 5.25 ns leaves them (run 17: least margin 0.045
-ns, on ``lane_out_q`` of the same position). The worst runs from ``lane_out_i[8]`` into
-``u_merge`` through a ``nand3_1`` that drives 0.160 pF with a 2.16 ns slew. Flat timing of the
-path passes, since the partition's output leaves about 1.1 ns after its clock, but the top's
-flow times the partitions by their views and never sees the budget, so the merge logic's share
-of the cycle moves from build to build. A partition-only change that uses its whole output
-budget on ``lane_out`` would fail at position 3 until the top holds its repair to the budgets.
-The input minima pass with 4 to 33 ps, since the partition registers lag the top's by 34 to 69
-ps at fast in this run. With every budget 0.5 ns tighter (``--tighter``) the check fails in
-every position (run 16's design).
+The top's flow keeps to the budgets (``flow/mlc_top/budgets.tcl``). Once the clock tree is
+built, it gives every clock-to-output arc and every setup and hold check of each partition
+instance the value that the partition's budget allows (the insertion to the registers' mean,
+plus or less the budget and the uncertainty), so that a top path's slack is its margin against
+the budget. The maxima hold from the tree stage's repair on, the minima on the routed design in
+the ECO: run 19 gave the minima to the tree stage too, where placement estimates read 309 hold
+misses at the partition inputs, and the 390 delay cells that the repair added along the
+partition edges raised the top's static VDD drop to 1.368%. Sign-off, the views and flat
+timing still time the partitions as built. Before this, in run 18, the top's paths after
+``lane_out_i`` at ``u_bank_lane3`` took 0.614 ns more than the budget left them, through a
+``nand3_1`` that drove 0.160 pF; flat timing passed, since the partition's output left early.
+The annotation reads the launch at the partition pin's late clock arrival, and flat timing's
+register mean lay up to 0.065 ns later in run 18, which the top ECO's setup target of 0.10 ns
+covers. With every budget 0.5 ns tighter (``--tighter``) the check fails in every position
+(run 16's design).
 
 The top's sign-off times each partition by its timing view, and flat timing times the paths
 that cross each boundary through the partitions' own netlists and parasitics:
 
-.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 18)
+.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 18; not restated from run 20)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -614,6 +621,15 @@ zero and this bound.
      - +0.026
      - +0.104
      - +0.103
+   * - ``mlc_top``, run record 20
+     - +0.129
+     - -0.145
+     - +0.069
+     - +0.060
+
+Since run 19 the top's flow, and this check with it, times the partitions by their port
+budgets, and the top's ECO reached +0.129 ns of the 0.52 ns that its sizing asks for. In run 20
+neither level's margin covers the bound.
 
 The closing ECO's sizing asks for the bound beyond each level's target (0.41 ns partition, 0.39
 ns top, ``flow/eco/fill_margin.mk``). The top reached it, so the top's margin covers grounded
@@ -688,6 +704,9 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
    * - top abstract and timing
      - ``mlc_top.lef``, ``mlc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``make views-top``
+   * - top early timing (minimum library, for hold)
+     - ``mlc_top_slow_early.lib``, ``_typ_early.lib``, ``_fast_early.lib``
+     - ``make views-top`` (``flow/handoff/early_view.tcl``)
 
 The constraints for the netlist name internal register clock pins as the reference of each port
 delay (the mean clock arrival, as the budgets count it). Those for a view give each delay from
@@ -811,19 +830,36 @@ With the hand-off constraints rebuilt at that commit:
 
 The partition's remaining differences are smaller than the delay of the clock port's driver
 (0.27 ns on the mean at slow), which the netlist's constraints model and the view leaves to the
-parent's tree. They were not taken apart further. At the top, 16 of the 32 ``hrdata`` bits,
-``hresp`` and ``hreadyout`` read hold up to 5.79 ns better on the view, while
-their setup agrees within 0.03 ns: the view's clock-to-output there is the latest path, and
-the netlist's earliest path is far shorter. A parent that times hold at these outputs with the
-view is optimistic by up to 2.07 ns at the fast corner and must take the netlist or add that
-margin. ``rst_n`` is timed by a maximum delay in the netlist's constraints, which name internal
-registers and so are left out of the view's. Every other port of both levels agrees within
-0.2 ns.
+parent's tree. They were not taken apart further. At the top in run 18, 16 of the 32 ``hrdata``
+bits, ``hresp`` and ``hreadyout`` read hold up to 5.79 ns better on the view, while their setup
+agreed within 0.03 ns: the view's clock-to-output there is the latest path, and the netlist's
+earliest path is far shorter.
+
+Early views
+-----------
+
+Since run 19 each corner of the top also has an early view, ``mlc_top_CORNER_early.lib``
+(``flow/handoff/early_view.tcl``): the view in which each output's clock-to-output tables are
+moved down by the difference between the latest and the earliest path to that output, for each
+edge and launching clock, timed underated with no port load as the view's own arcs are. Its
+checks and clock tree paths are the view's. A parent reads the view as the maximum library of a
+corner and the early view as its minimum library (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``). The largest move is 6.32 ns at slow and 2.22 ns at fast (run record 20), at
+``hrdata[7]``. ``scripts/view_check.sh`` compares the early view's clock-to-output with the
+netlist's earliest, and times the view's constraints with both libraries. In run 20 the
+earliest clock-to-output agrees within 4.3 ps at every corner, and the top's hold at its ports
+agrees within 0.145 ns at slow and 0.053 ns at fast, against bounds of 2.99 and 1.37 ns; the
+largest setup difference stays at ``rst_n`` (-1.58 ns at slow), which the netlist's constraints
+time by a maximum delay between internal registers that the view's leave out. With the view
+read in place of the early view (``--fault late-as-early``, run 18's build) the check fails at
+``hrdata[7]`` by 2.24 ns. The partition has no early view: every port of its view agrees with
+the netlist within 0.2 ns.
 
 What was not checked on these views:
 
-- The partition's fill effect on timing is bounded, not measured (Fill and density), and the
-  bound is larger than its setup margin.
+- The fill effect on timing is bounded, not measured (Fill and density), and in run 20 the
+  bound is larger than either level's setup margin (the top's timed with the partitions by
+  their budgets).
 - The partition's abstract does not obstruct TopMetal2, which holds its fill outside the
   straps' bands.
-- No view for early analysis gives the top's earliest clock-to-output at the AHB outputs.
+- The partition has no early view (its ports agree within 0.2 ns, above).

@@ -277,6 +277,13 @@ register arrival that the view's own arcs see (clock pin without a driver) is ad
 input delay and taken from every output delay, derated late for a maximum and early for a
 minimum as the netlist's timing derates a reference pin.
 
+Each corner has two Liberty views. ``mlc_top_CORNER.lib`` carries the latest clock-to-output
+at each output and serves as the maximum library, for setup. ``mlc_top_CORNER_early.lib``
+carries the earliest and serves as the minimum library, for hold (in OpenSTA, ``read_liberty
+-max`` and ``read_liberty -min``): at the AHB outputs the earliest path is up to 2.22 ns shorter
+at the fast corner (run record 20). The integration notes give the comparison with the netlist
+(Timing views).
+
 
 West port
 =========

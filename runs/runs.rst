@@ -299,3 +299,33 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
      - 354,720 (sign-off cell_area_um2)
+   * - 19
+     - 6ae0c91
+     - mlc_bank_lane
+     - clean checkout, one make signoff; whole sign-off PASS with extra rules and density; repeats run 18; fill timing bound FAIL
+     - +0.103 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density)
+     - 854,650 (sign-off cell_area_um2)
+   * - 19
+     - 6ae0c91
+     - mlc_top
+     - partitions by their budgets in the flow, early views; whole sign-off PASS; budget and view checks PASS; static IR 1.368% FAIL, channel cell, strict antenna 20 items and fill timing bound FAIL
+     - +0.520 (sign-off)
+     - 0
+     - +0.099
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 20 items
+     - 365,840 (sign-off cell_area_um2)
+   * - 20
+     - b91a8fd
+     - mlc_top
+     - on run 19's build, the top rebuilt with the budget minima after routing; whole sign-off PASS; budget and view checks PASS; fill timing bound FAIL (-0.145 ns with grounded fill)
+     - +0.471 (sign-off)
+     - 0
+     - +0.100
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
+     - 362,150 (sign-off cell_area_um2)

@@ -13,16 +13,16 @@ mlc_bank_lane,synth_cells,33344
 mlc_bank_lane,timed_endpoints,38230
 mlc_bank_lane,wire_length_um,2.80966e+06
 mlc_top,bench_group_cycles,7278
-mlc_top,cell_area_um2,354721
+mlc_top,cell_area_um2,362145
 mlc_top,core_area_um2,1.19678e+07
 mlc_top,die_area_um2,1.19678e+07
 mlc_top,excepted_endpoints,5756
 mlc_top,exceptions,17
-mlc_top,hold_slack_ns,0.1042
+mlc_top,hold_slack_ns,0.100083
 mlc_top,max_delays_ns,48.695
 mlc_top,period_ns,8.695
-mlc_top,power_mw,202.267
-mlc_top,setup_slack_ns,0.444097
+mlc_top,power_mw,202.43
+mlc_top,setup_slack_ns,0.471113
 mlc_top,synth_cells,15301
 mlc_top,timed_endpoints,21405
-mlc_top,wire_length_um,1.79066e+06
+mlc_top,wire_length_um,1.79235e+06

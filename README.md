@@ -10,17 +10,18 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off, with three own checks open.** Run 18 (commit 75a2287, run record
-`runs/18_closing_run.rst`) built both levels from a clean checkout on a new machine in one `make
-signoff` at 10 threads and ran the sign-off command whole at each level, with the kit's extra
-DRC rules and its density deck on the filled layouts, and every own check. The verdicts are
-`SIGNOFF PASS mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items). Three own
-checks fail and are listed in `signoff/pending`: the partition's setup margin does not cover
-its fill timing bound with grounded fill (the top's now does), the top's paths after the
-`lane_out` outputs of `u_bank_lane3` take more than the partition's budget gives them, and,
-found after the run by a new comparison, the top's timing view reads hold at the AHB outputs
-optimistically (Closed and open). Figures come from run 18 (commit 75a2287) unless a row
-names another run.
+**Status: signed off, with one own check open.** Run 19 (commit 6ae0c91, run record
+`runs/19_closing_run.rst`) built both levels from a clean checkout in one `make signoff` at 10
+threads. Run 20 (commit b91a8fd, run record `runs/20_closing_run.rst`) rebuilt the top on a copy
+of that build with one correction, and ran the sign-off command whole at each level, with the
+kit's extra DRC rules and its density deck on the filled layouts, and every own check. The
+verdicts are `SIGNOFF PASS mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items).
+The top's flow now keeps to the partition budgets and the top has early timing views for hold,
+so the budget check and the view check pass. One own check fails and is listed in
+`signoff/pending`: neither level's setup margin covers its fill timing bound with grounded fill
+(Closed and open). Figures come from run 20 (commit b91a8fd), whose partition is run 19's
+unchanged, unless a row names another run. Runs 19 and 20 are not a release: the last release
+is 1.3 (Release).
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -30,16 +31,17 @@ their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2).
 
 ## Targets and results
 
-Figures come from run 18 (commit 75a2287, run record `runs/18_closing_run.rst`) unless
-the Run column names another source. The main sizes and margins are derived in the
+Figures come from run 20 (commit b91a8fd, run record `runs/20_closing_run.rst`), whose
+partition is run 19's unchanged and repeats run 18's, unless the Run column names another
+source. The main sizes and margins are derived in the
 specification (Floorplan, Margins).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.103 ns, top +0.444 ns (sign-off) | 18 |
-| Hold, fast corner, extracted, both modes | met | partition +0.070 ns, top +0.104 ns (sign-off) | 18 |
-| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.106 ns (slow), hold +0.247 ns slow, +0.061 ns fast, both modes | 18, `scripts/flat_timing.sh` |
-| Partition port budgets against the top's paths, every port and position | met | **not met**: `lane_out_i` -0.614 ns, `lane_out_q` -0.399 ns at `u_bank_lane3`; every other port and position met | 18, `scripts/budget_check.sh` |
+| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.103 ns, top +0.471 ns (sign-off) | 20 |
+| Hold, fast corner, extracted, both modes | met | partition +0.070 ns, top +0.100 ns (sign-off) | 20 |
+| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.105 ns (slow), hold +0.247 ns slow, +0.061 ns fast, both modes | 20, `scripts/flat_timing.sh` |
+| Partition port budgets against the top's paths, every port and position | met | met; least margins +0.119 ns (output maximum, `lane_out_i` at `u_bank_lane3`) and +0.025 ns (input minimum, `lane_in_data` at `u_bank_lane3`) | 20, `scripts/budget_check.sh` |
 | Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 18 |
 | Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 18 |
 | Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 18 |
@@ -48,12 +50,12 @@ specification (Floorplan, Margins).
 | Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 18 |
 | Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 18 |
 | Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 18 |
-| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.908% top | `scripts/ir_drop.sh`, 18 |
-| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; strict antenna deck on the top's merged GDS: 0 items; fill against the top's wires at the partition edges: 0 items | sign-off, `scripts/antenna_strict.sh`, `scripts/fill_edges.py`, 18 |
+| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.941% top (run 19: 1.368%, corrected in run 20) | `scripts/ir_drop.sh`, 20 |
+| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; strict antenna deck on the top's merged GDS: 0 items; fill against the top's wires at the partition edges: 0 items | sign-off, `scripts/antenna_strict.sh`, `scripts/fill_edges.py`, 20 |
 | Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 18 |
 | Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 18 |
 | Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 18 |
-| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.3 mW | 18 |
+| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 20 |
 
 ## Layout of the repository
 
@@ -110,7 +112,7 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/clock_report.tcl` | the partition's insertion delay and skew per corner, and each SRAM clock's lead | (a report; no limit) |
 | `scripts/clock_offset.sh` | mean, earliest and latest register clock arrival of the top and of each partition position, and the offset of each partition's mean against the top's, in flat timing at slow and fast | `--fault missing-spef` |
 | `scripts/budget_check.sh` | the partition's port budgets against the top's arrival and required time at every port and position, flat, maxima at slow and minima at fast | `--tighter` (every budget 0.5 ns tighter), `--fault missing-budget` |
-| `scripts/view_check.sh` | each level's timing views at every corner against its final netlist and SPEF within 20 ps; the hand-off constraints for the views read on them, and each view timed with them against the netlist with its own constraints, port by port (`scripts/view_ports.tcl`), within 20 ps plus the registers' clock spread | `--fault shifted-arc`, `--fault netlist-sdc`, `--fault late-inputs`; run 18's hand-off before commit 5a9a0e4 (outputs 4.24 ns apart) |
+| `scripts/view_check.sh` | each level's timing views at every corner against its final netlist and SPEF within 20 ps, the top's early views by their earliest clock-to-output; the hand-off constraints for the views read on them, and each view timed with them against the netlist with its own constraints, port by port (`scripts/view_ports.tcl`), within 20 ps plus the registers' clock spread | `--fault shifted-arc`, `--fault netlist-sdc`, `--fault late-inputs`, `--fault late-as-early` (the top's view read in place of its early view, on run 18's build: `hrdata[7]` 2.24 ns apart); run 18's hand-off before commit 5a9a0e4 (outputs 4.24 ns apart) |
 | `scripts/fill_timing.sh` | each level timed with its metal fill as grounded shapes against the same extraction without fill; fails on negative slack | `--fault delay` |
 | `scripts/fill_edges.py` | the top's own metal inside each partition outline against the partition's fill on the merged GDS: overlaps and spacing under 0.42 um | run 17's top GDS (750 items) |
 | `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
@@ -119,56 +121,53 @@ process at a time: two make processes that evaluate the same stamps at once can 
 
 ## Closed and open
 
-Closed in run 18 (run record `runs/18_closing_run.rst`) and after it:
+Closed in runs 19 and 20 (run records `runs/19_closing_run.rst`, `runs/20_closing_run.rst`):
 
-- Fill at the partition edges. The partition's fill keeps 10 um from its outline, and
-  `scripts/fill_edges.py` finds 0 items on run 18's merged top GDS, where run 17's had 750. The
-  kit's extra rules and density deck pass at both levels on the filled layouts.
-- The top's fill timing bound. The closing ECO's sizing now asks for the fill's setup bound
-  beyond the target, and the top's margin covers grounded fill (+0.447 ns without fill, +0.026
-  ns with it).
-- View constraints. `scripts/view_check.sh` now also times each view with its hand-off
-  constraints against the netlist with its own, port by port. On run 18's hand-off it found
-  the output delays off by twice the mean clock arrival (4.24 ns at slow). Commit 5a9a0e4
-  corrects the constraint step. With the hand-off constraints rebuilt at that commit on run
-  18's build, every port of the partition agrees within 0.2 ns, and so does every port of the
-  top but the AHB outputs (open, below).
-- Partition mutants 94 and 104. A partition testbench (`tests/tb/mlc_bank_lane_tb.sv`, an
-  extra bench of the partition's configuration) drives the partition's own ports and catches
-  both, which no port of the top shows (30 of 30 and 20 of 20 with it).
-- The single-bank path table of the integration notes is restated from run 18.
-- CI (`.ci/run`, `make ci`) passed in 9.0 minutes from a fresh clone of f23d2ae with an empty
-  HOME; the commits after it change only documents.
-- Closures of run 17 stand: antenna data in both abstracts, the clock offset between the levels
-  (partition less top -0.034 to -0.065 ns slow, +0.034 to +0.069 ns fast in run 18, within
-  0.174 ns), the timing views read back at every corner (within 8 ps in run 18), the layer RC
-  of the estimates (the partition reads +0.249 ns at global route and -0.059 ns routed in both
-  runs).
+- Partition budgets against the top's paths. The top's flow times each partition by the port
+  budgets of the partition's SDC once the tree is built (`flow/mlc_top/budgets.tcl`): the
+  maxima from the tree stage on, the minima on the routed design in the ECO. Sign-off and the
+  views still time the partitions by their views. `scripts/budget_check.sh` passes in every
+  position (run 18: `lane_out_i` -0.614 ns at `u_bank_lane3`; run 20: least margin +0.119 ns
+  there).
+- The top's hold at its AHB outputs in the hand-off. Each corner of the top now has an early
+  view, `mlc_top_CORNER_early.lib`, with the earliest clock-to-output at each output, for a
+  parent's hold analysis as the minimum library (`flow/handoff/early_view.tcl`).
+  `scripts/view_check.sh` compares it with the netlist and reads it as the minimum library in
+  the port-slack comparison: the top's hold at its ports agrees within 0.145 ns at slow and
+  0.053 ns at fast (run 18: 5.789 and 2.074 ns apart at `hrdata[7]`).
+- Run 19 gave the minima to the tree stage too. Its placement estimates read 309 hold misses
+  at the partition inputs, the repair put 390 delay cells along the partition edges, and the
+  top's static VDD drop rose to 1.368%, with a cell in a channel and 20 items of the strict
+  antenna deck. Run 20, with the minima moved to the ECO, passes all three (0.941%, 0 cells, 0
+  items).
+- CI (`.ci/run`, `make ci`) passed in 11.0 minutes from a fresh clone of 6ae0c91 with an empty
+  HOME; the commits after it change the top's flow file `flow/mlc_top/budgets.tcl` (which CI
+  does not run) and documents.
+- Closures of runs 17 and 18 stand: fill at the partition edges (0 items in run 20), corrected
+  view constraints, the partition testbench and mutants 94 and 104, antenna data in both
+  abstracts, the clock offset between the levels (partition less top -0.013 to +0.017 ns slow,
+  +0.080 to +0.096 ns fast in run 20, within 0.174 ns), the timing views read back at every
+  corner (within 8 ps), the layer RC of the estimates.
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the strict antenna deck, the lock check in a clone.
 
 Open:
 
-- `budget_check` (in `signoff/pending`): at `u_bank_lane3` the top's paths after `lane_out_i`
-  and `lane_out_q` take more of the cycle than the partition's output budget leaves them
-  (-0.614 and -0.399 ns in run 18; run 17 met every port with +0.045 ns). The worst runs from
-  `lane_out_i[8]` through `u_merge/_4209_`, a `nand3_1` that drives 0.160 pF. Flat timing of the
-  path passes, since the partition's output leaves early, but the top's flow times the
-  partitions by their views and never sees the budget. Holding the top's repair to the budgets
-  was not yet tried. Until it is, a partition-only change that uses its output budget for
-  `lane_out` can break timing at position 3.
-- `view_check` (in `signoff/pending`): the top's Liberty view reads hold at 16 of the 32
-  `hrdata` bits, `hresp` and `hreadyout` up to 2.07 ns (fast) and 5.79 ns (slow) better than
-  the netlist, while setup there agrees within 0.03 ns. The view's clock-to-output at these
-  outputs is the latest path, and the netlist's earliest is far shorter. A parent that times
-  hold at the AHB outputs with the view must take the netlist or that margin. A view for early
-  analysis was not yet tried.
-- `fill_timing` (in `signoff/pending`): the partition's setup margin does not cover its fill
-  timing bound (+0.103 ns without fill, -0.307 ns with grounded fill). Three attempts: the
-  grounded bound itself, fill kept off the wires of the layers above and below (Metal1 to
-  Metal4 then fell under the kit's 35%), and the ECO's sizing asking for the bound, which gained
-  the partition 0.019 ns, because its sizing times resized nets on placement estimates.
-  OpenROAD's extraction has no model of floating fill, so the true loss is not measured.
+- `fill_timing` (in `signoff/pending`): neither level's setup margin covers its fill timing
+  bound with grounded fill in run 20: partition +0.103 to -0.307 ns, top +0.129 to -0.145 ns.
+  The top is timed as its ECO times it, with the partitions by their budgets, and its ECO
+  reached +0.129 ns of the 0.52 ns its sizing asks for; in run 18, timed by the partition
+  views, the top's half passed. Three attempts: the grounded bound itself, fill kept off the
+  wires of the layers above and below (Metal1 to Metal4 then fell under the kit's 35%), and the
+  ECO's sizing asking for the bound, which gained the partition 0.019 ns, because its sizing
+  times resized nets on placement estimates. OpenROAD's extraction has no model of floating
+  fill, so the true loss is not measured. ECO rounds on an extraction that holds the fill were
+  not tried.
+- Run 20 is not released: `signoff run --release` was not run on it, and the layout pictures
+  in `runs/` are still run 18's.
+- The top's static VDD drop is 0.941% of its 1% share in run 20; the worst point is a hold
+  buffer beside a partition edge, where the ECO puts the budget minima's hold buffers (217 in
+  the top, run 18: 7).
 - The partition's abstract does not obstruct TopMetal2, which holds its fill outside the top
   straps' bands; the bands are stated in the integration notes.
 - A slew margin at global route was not tried (36 slew misses before the partition's ECO).
@@ -190,6 +189,8 @@ Partition survivors 94 and 104 are caught only by the partition's own bench, whi
 bars do not count.
 
 ## Release
+
+Runs 19 and 20 (commits 6ae0c91 and b91a8fd) are not released.
 
 Release 1.3 is commit 4a8903c (tag `v1.3`), which holds run 18's records; the design and flow
 are those of commit 75a2287, built in run 18 from a clean
