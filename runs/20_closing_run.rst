@@ -3,7 +3,8 @@ Run 20: the top rebuilt with the partition minima after routing
 ===============================================================
 
 A fresh clone of commit b91a8fd ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=5
-NUM_CORES=10`` on a copy of run 19's build, from 11:08 to 12:58 (UTC, 2026-12-24), about 111
+NUM_CORES=10`` on a copy of run 19's build, taken once run 19's top was final and while its
+timing checks still ran, from 11:08 to 12:58 (UTC, 2026-12-24), about 111
 minutes. The stages rerun on changed content: the partition's inputs were unchanged, so none
 of its stages ran again and its figures are run 19's (which repeat run 18's); the top ran from
 synthesis, then both sign-off runs and every own check. Sign-off passed at both levels with the

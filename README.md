@@ -93,7 +93,7 @@ kit in `$PDK_ROOT`. The model needs Python 3 alone.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 Each stage reruns when the content of its inputs changes, not their dates. Runs pin their
-thread count with `NUM_CORES` (8 for the records in `runs/`). Run flow targets from one make
+thread count with `NUM_CORES` (8, or 10 from run 17 on, as each run record states). Run flow targets from one make
 process at a time: two make processes that evaluate the same stamps at once can race.
 
 ### Own checks
