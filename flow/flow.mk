@@ -83,20 +83,22 @@ $(BANK)/routed.odb: $(BANK)/route.stamp
 # antenna rule is read once more on the final database.
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-include flow/eco/fill_margin.mk
-ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/eco/fill_margin.mk flow/handoff/extract.tcl \
-  flow/lib/layer_rc.tcl
+KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/eco/fill_parasitics.sh flow/handoff/extract.tcl \
+  flow/lib/layer_rc.tcl flow/fill/fill.py flow/fill/fill_boxes.py flow/fill/fill_insert.tcl
 
 # The streamed GDS is then filled in its top cell, and only the filled GDS is 6_final.gds.
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers, $(8) setup slack that the ECO's check asks for, $(9)
 # antenna margin in percent for its diodes, $(10) design name, $(11) fill options, $(12) the
-# fill's setup bound that the ECO's sizing asks for beyond the target (flow/eco/eco.tcl)
+# cell GDS files of the stream. The ECO streams and fills each database that it checks as this
+# stage does, with the flow's KLayout technology file (flow/eco/fill_parasitics.sh).
 define final_stage
 	rm -rf $(2)/6_* $(1)/eco
 	mkdir -p $(1)/eco
-	$(3) do-6_1_fill do-6_1_fill.sdc
-	ODB=$(2)/6_1_fill.odb SDC=$(4) SLOW_LIBS="$(5)" FAST_LIBS="$(6)" LAYERS=$(7) SETUP_TARGET=$(8) FILL_MARGIN=$(12) ANTENNA_MARGIN=$(9) REPORTS=$(1)/eco \
+	$(3) do-6_1_fill do-6_1_fill.sdc do-klayout_tech do-klayout
+	ODB=$(2)/6_1_fill.odb SDC=$(4) SLOW_LIBS="$(5)" FAST_LIBS="$(6)" LAYERS=$(7) SETUP_TARGET=$(8) ANTENNA_MARGIN=$(9) REPORTS=$(1)/eco \
+	  DESIGN=$(10) FILL_OPTIONS="$(11)" GDS_IN="$(12)" FILL_DEF=$(2)/eco_check.def LYT=$(1)/objects/ihp-sg13g2/$(10)/base/klayout.lyt \
 	  ODB_OUT=$(1)/eco/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco.tcl \
 	  > $(1)/eco/eco.log 2>&1 || { tail -20 $(1)/eco/eco.log; exit 1; }
@@ -119,7 +121,7 @@ $(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_FLOW)/mlc_bank_lane.sdc $(ECO_INP
 	$(stamp)
 
 $(BANK_RESULTS)/6_final.gds: $(BANK)/final.stamp
-	$(call final_stage,$(BANK),$(BANK_RESULTS),$(BANK_ORFS),$(BANK_FLOW)/mlc_bank_lane.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib,flow/lib/route_layers.tcl,0.0,0,mlc_bank_lane,$(BANK_FILL),$(BANK_FILL_MARGIN))
+	$(call final_stage,$(BANK),$(BANK_RESULTS),$(BANK_ORFS),$(BANK_FLOW)/mlc_bank_lane.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib,flow/lib/route_layers.tcl,0.0,0,mlc_bank_lane,$(BANK_FILL),$(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
 
 # VIEWS
 # Parasitics and timing views come from the routed database, one corner a session: with
@@ -205,7 +207,7 @@ $(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) 
 	$(stamp)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp
-	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5,mlc_top,,$(TOP_FILL_MARGIN))
+	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5,mlc_top,,$(KIT_GDS)/sg13g2_stdcell.gds $(abspath $(BANK_RESULTS)/6_final.gds))
 
 # TOP VIEWS
 TOP_SPEF = $(foreach corner,$(BANK_CORNERS),$(TOP)/abstract/mlc_top_$(corner).spef)

@@ -53,39 +53,15 @@ done
 
 # FILL SHAPES
 # The metal fill of the design's own cell, datatype 22, as boxes in um.
-if ! python3 - "$fill" "$level" "$out/fill_boxes.txt" > "$out/boxes.log" 2>&1 <<'EOF'
-import sys
-import klayout.db as db
-
-layers = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1",
-          134: "TopMetal2"}
-layout = db.Layout()
-layout.read(sys.argv[1])
-top = layout.cell(sys.argv[2])
-count = 0
-with open(sys.argv[3], "w") as boxes:
-    for layer, name in layers.items():
-        index = layout.find_layer(layer, 22)
-        if index is None:
-            continue
-        for shape in top.shapes(index).each():
-            if not shape.is_box():
-                sys.exit(f"not a box on {layer}/22: {shape}")
-            box = shape.dbox
-            boxes.write(f"{name} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n")
-            count += 1
-print(f"{count} fill boxes")
-sys.exit(0 if count else 1)
-EOF
-then
+if ! python3 flow/fill/fill_boxes.py "$fill" "$level" "$out/fill_boxes.txt" > "$out/boxes.log" 2>&1; then
   cat "$out/boxes.log"
   echo "ERROR: no metal fill read from $fill"
   exit 2
 fi
 cat "$out/boxes.log"
 
-STEP=insert ODB=$results/6_final.odb BOXES=$out/fill_boxes.txt ODB_OUT=$out/filled.odb \
-  openroad -no_init -no_splash -exit -threads "$threads" scripts/fill_timing.tcl > "$out/insert.log" 2>&1
+ODB=$results/6_final.odb BOXES=$out/fill_boxes.txt ODB_OUT=$out/filled.odb \
+  openroad -no_init -no_splash -exit -threads "$threads" flow/fill/fill_insert.tcl > "$out/insert.log" 2>&1
 if [ $? -ne 0 ] || [ ! -s "$out/filled.odb" ]; then
   tail -5 "$out/insert.log"
   echo "ERROR: the fill was not added to the database, see $out/insert.log"
@@ -127,7 +103,7 @@ for variant in base fill; do
   odb=$results/6_final.odb
   [ $variant = base ] || odb=$out/filled.odb
   throttle
-  STEP=time ODB=$odb SDC=flow/$level/$level.sdc SLOW_LIBS="$slow_libs" FAST_LIBS="$fast_libs" \
+  ODB=$odb SDC=flow/$level/$level.sdc SLOW_LIBS="$slow_libs" FAST_LIBS="$fast_libs" \
     SPEF_SLOW=$out/${variant}_slow.spef SPEF_FAST=$out/${variant}_fast.spef FAKE_DELAY=$delay \
     TABLE=$out/$variant.table openroad -no_init -no_splash -exit -threads 1 scripts/fill_timing.tcl \
     > "$out/time_$variant.log" 2>&1 &

@@ -37,16 +37,18 @@ if {[llength $sram_outputs]} {
 set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 0.0}]
 set setup_margin [expr {$setup_target + 0.03}]
 
-# FILL MARGIN
-# The metal fill goes into the GDS after this stage, so no extraction sees it. Timed as grounded
-# shapes (scripts/fill_timing.sh), run 17's fill cost the partition 0.408 ns and the top 0.385
-# ns of setup slack, an upper bound, since the GDS's fill floats. The first repair of each round
-# asks for that much more setup slack by sizing cells only: a stronger driver is what answers
-# the wire capacitance that fill adds, and sizing adds no net. The check keeps SETUP_TARGET,
-# since the ask may not be reachable; scripts/fill_timing.sh judges what it reached.
-set fill_margin [expr {[info exists ::env(FILL_MARGIN)] ? $::env(FILL_MARGIN) : 0.0}]
-puts [format "setup target %.3f ns, repair margin %.3f ns, sizing margin with the fill bound %.3f ns" \
-  $setup_target $setup_margin [expr {$setup_margin + $fill_margin}]]
+# FILL
+# The metal fill goes into the GDS after this stage, and sign-off extracts without it. Each check
+# also extracts the design with the fill that the final stage will give it, as grounded shapes
+# (flow/eco/fill_parasitics.sh), which bounds the floating fill's effect from above, and each
+# round's first repair sizes cells on that extraction. Sizing adds no net, so no net needs an
+# estimate there and every net keeps its extracted parasitics with the fill: runs 18 to 20
+# estimated the resized nets from placement, which dropped the fill's load from them, and the
+# sizing read the fill's 0.41 ns met after 4 cells. A miss with the fill asks for another round
+# but does not fail the stage, since sign-off times without it: scripts/fill_timing.sh judges
+# the fill bound on the final GDS.
+puts [format "setup target %.3f ns, repair margin %.3f ns, on the extraction with the fill in the sizing pass" \
+  $setup_target $setup_margin]
 set antenna_margin [expr {[info exists ::env(ANTENNA_MARGIN)] ? $::env(ANTENNA_MARGIN) : 0}]
 
 set block [ord::get_db_block]
@@ -62,8 +64,28 @@ set max_wire_length 800
 # Extraction runs in sessions of its own on a copy of the database, because it reorders the
 # wires of the nets that it reads, and detailed routing then stops on them (DRT-1010).
 proc check_round {label} {
-  global clock_pin_limit setup_target
+  global clock_pin_limit setup_target fill_misses
   write_db $::env(REPORTS)/check.odb
+  # With the fill: the database streamed, filled and extracted, then timed.
+  write_def $::env(FILL_DEF)
+  exec env DEF=$::env(FILL_DEF) ODB=$::env(REPORTS)/check.odb TOP=$::env(DESIGN) LYT=$::env(LYT) \
+    GDS_IN=$::env(GDS_IN) FILL_OPTIONS=$::env(FILL_OPTIONS) OUT=$::env(REPORTS)/fill THREADS=$::env(THREADS) \
+    flow/eco/fill_parasitics.sh > $::env(REPORTS)/fill_parasitics.log 2>@1
+  file delete $::env(FILL_DEF)
+  set fill_misses 0
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS)/fill/fill_$corner.spef
+  }
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "%s, corner %s, with the fill: setup WNS %.3f TNS %.3f ns, hold WNS %.3f TNS %.3f ns" $label \
+      $corner $setup [sta::total_negative_slack -corner $corner -max] \
+      $hold [sta::total_negative_slack -corner $corner -min]]
+    if {$setup < 0} { incr fill_misses }
+    if {$hold < 0} { incr fill_misses }
+  }
+  # Without the fill, as sign-off extracts.
   foreach corner {slow fast} {
     exec env CORNER=$corner ODB=$::env(REPORTS)/check.odb SPEF=$::env(REPORTS)/$corner.spef \
       openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/handoff/extract.tcl \
@@ -108,7 +130,8 @@ proc check_round {label} {
   if {$slew + $cap + $fanout > 0} {
     puts $electrical
   }
-  puts "$label: [expr {[llength $misses] ? "misses: [join $misses {, }]" : "no misses"}]"
+  puts "$label: [expr {[llength $misses] ? "misses: [join $misses {, }]" : "no misses"}],\
+ [expr {$fill_misses ? "$fill_misses misses with the fill" : "none with the fill"}]"
   return [llength $misses]
 }
 
@@ -185,20 +208,17 @@ if {[llength $port_buffers]} {
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
 }
 
-for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr round} {
+for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0 || $fill_misses > 0)} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Repair times on the extracted parasitics of the last check, and estimates from placement
-  # only the nets that it changes. Without an estimate it falls back to wire load models
-  # (EST-0027), as the first ECO did, and on global routes it stops after an incremental route
-  # (RSZ-0074). The SPEF is read after the estimate, which it then overrides on every net.
+  # The sizing pass times on the last check's extraction with the fill and takes no estimate
+  # (FILL, above).
   global_route -start_incremental
-  estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(REPORTS)/$corner.spef
+    read_spef -corner $corner $::env(REPORTS)/fill/fill_$corner.spef
   }
 
   # CLOCK PINS
@@ -218,20 +238,22 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0)} {incr 
   }
 
   # REPAIR
-  # Setup first, while every net still has its extracted parasitics. Design repair leaves the
-  # nets that it changes on placement estimates, which read the partition's clock-gate test
-  # enable tree (from reset_stage to every gate's SCE) 1.3 ns early in run 11: the setup repair
-  # after it found no violation in three rounds, and extraction read -1.06 ns each time.
-  # This first pass only sizes cells and swaps pins, so that every net keeps its extraction. It
-  # asks for the fill margin as well (above).
-  # Then slew, capacitance and fanout, hold and setup, and slew and capacitance again, since
-  # timing repair resizes loads. The hold margin of 0.07 ns covers the 0.060 ns by which run
-  # 07's reroute moved hold after its repair, and the 0.011 ns by which flat timing read a
+  # Setup first, on the extraction with the fill, by sizing cells and swapping pins only, so that
+  # every net keeps its extraction. Design repair after it leaves the nets that it changes on
+  # placement estimates, which read the partition's clock-gate test enable tree (from
+  # reset_stage to every gate's SCE) 1.3 ns early in run 11: a setup repair after it found no
+  # violation in three rounds, and extraction read -1.06 ns each time.
+  # The rest of the round times on the extraction without the fill, as sign-off does, with
+  # placement estimates for the nets that it changes: without an estimate, a new net falls back
+  # to wire load models (EST-0027), as the first ECO did, and on global routes the repair stops
+  # after an incremental route (RSZ-0074, run 11). The SPEF is read after the estimate, which it
+  # then overrides on every net that it holds.
+  # Slew, capacitance and fanout, hold and setup, and slew and capacitance again, since timing
+  # repair resizes loads. The hold margin of 0.07 ns covers the 0.060 ns by which run 07's
+  # reroute moved hold after its repair, and the 0.011 ns by which flat timing read a
   # partition's hold worse than the partition alone.
-  repair_timing -setup -setup_margin [expr {$setup_margin + $fill_margin}] -skip_last_gasp -skip_buffering \
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
-  # Timing repair leaves the parasitics on the incremental global routes, on which design repair
-  # stops (RSZ-0074, run 11): estimate and read the extraction again, as above.
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(REPORTS)/$corner.spef
@@ -320,6 +342,9 @@ global_connect
 check_placement
 write_db $::env(ODB_OUT)
 
+if {$fill_misses > 0} {
+  puts "ECO: $fill_misses checks with the fill still miss after [expr {$round - 1}] rounds (judged by scripts/fill_timing.sh)"
+}
 if {$misses > 0} {
   puts "ECO: $misses checks still miss after [expr {$round - 1}] rounds"
   exit 1
