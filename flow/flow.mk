@@ -91,8 +91,9 @@ ECO_INPUTS = flow/eco/eco.tcl flow/eco/final_check.tcl flow/eco/fill_parasitics.
 # $(1) level folder, $(2) results, $(3) flow command, $(4) SDC, $(5) slow and $(6) fast
 # Liberty, $(7) global-routing layers, $(8) setup slack that the ECO's check asks for, $(9)
 # antenna margin in percent for its diodes, $(10) design name, $(11) fill options, $(12) the
-# cell GDS files of the stream. The ECO streams and fills each database that it checks as this
-# stage does, with the flow's KLayout technology file (flow/eco/fill_parasitics.sh).
+# cell GDS files of the stream, $(13) an optional script run on the ECO's database after it. The
+# ECO streams and fills each database that it checks as this stage does, with the flow's
+# KLayout technology file (flow/eco/fill_parasitics.sh).
 define final_stage
 	rm -rf $(2)/6_* $(1)/eco
 	mkdir -p $(1)/eco
@@ -103,6 +104,10 @@ define final_stage
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco.tcl \
 	  > $(1)/eco/eco.log 2>&1 || { tail -20 $(1)/eco/eco.log; exit 1; }
 	mv $(1)/eco/6_1_fill.odb $(2)/6_1_fill.odb
+	$(if $(13),ODB=$(2)/6_1_fill.odb ODB_OUT=$(1)/eco/6_1_fill.odb LAYERS=$(7) REPORTS=$(1)/eco \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(13) \
+	  > $(1)/eco/after_eco.log 2>&1 || { tail -20 $(1)/eco/after_eco.log; exit 1; }; \
+	  mv $(1)/eco/6_1_fill.odb $(2)/6_1_fill.odb)
 	$(3) do-6_final.sdc do-6_report do-gds
 	ODB=$(2)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/final_check.tcl \
 	  > $(1)/eco/final_check.log 2>&1 || { tail -20 $(1)/eco/final_check.log; exit 1; }
@@ -203,11 +208,11 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 
 # The top's GDS takes the partition's own, SRAMs included, and its ECO times the partitions
 # by their final views.
-$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_SETUP) $(ECO_INPUTS) flow/fill/fill.py FORCE
+$(TOP)/final.stamp: $(TOP)/routed.odb $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS) $(TOP_SETUP) $(ECO_INPUTS) flow/fill/fill.py $(TOP_FLOW)/eco_diodes.tcl FORCE
 	$(stamp)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/final.stamp
-	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5,mlc_top,,$(KIT_GDS)/sg13g2_stdcell.gds $(abspath $(BANK_RESULTS)/6_final.gds))
+	$(call final_stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),$(TOP_FLOW)/mlc_top.sdc,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib,$(TOP_FLOW)/route_layers.tcl,0.10,5,mlc_top,,$(KIT_GDS)/sg13g2_stdcell.gds $(abspath $(BANK_RESULTS)/6_final.gds),$(TOP_FLOW)/eco_diodes.tcl)
 
 # TOP VIEWS
 TOP_SPEF = $(foreach corner,$(BANK_CORNERS),$(TOP)/abstract/mlc_top_$(corner).spef)
