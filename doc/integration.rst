@@ -5,10 +5,11 @@ Lacombe-MLC integration notes
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
 needs to place and time it. Every figure comes from run record 18 at commit 75a2287 unless a
-row, a caption or a paragraph names another source. Runs 19 and 20 left the partition as run 18
-built it and rebuilt the top (run record 20, commit b91a8fd, the latest build); the port
-budgets, the early views and the fill timing bound are restated from run 20, and the other
-tables about the top are run 18's and not yet restated. Function, ports and registers are in the
+row, a caption or a paragraph names another source. Run 21 (commit 7ef167d, the latest build)
+rebuilt the partition from its closing ECO and the top from placement; the clock arrivals, port
+budgets, boundary slacks, static IR, density, fill timing bound, view checks and early views
+are restated from it. The bank path and scan chain tables and the other figures that name no
+run are run 18's and were not restated from run 21. Function, ports and registers are in the
 Specification and the Interface document.
 
 
@@ -91,7 +92,7 @@ counts is measured on the routed, extracted design by ``scripts/clock_offset.sh`
 timing with each partition's SPEF at its instance, as register mean against register mean (SRAMs
 left out, arrivals as the midpoint of early and late).
 
-.. list-table:: Register clock arrivals in flat timing, functional mode (run record 18)
+.. list-table:: Register clock arrivals in flat timing, functional mode (run record 21)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -103,46 +104,49 @@ left out, arrivals as the midpoint of early and late).
      - Range, fast
      - Offset, fast
    * - top, 1,972 registers
-     - 3.217
-     - 3.097 to 3.332
+     - 3.212
+     - 3.079 to 3.303
      -
-     - 1.436
-     - 1.381 to 1.509
+     - 1.424
+     - 1.364 to 1.485
      -
    * - ``u_bank_lane0``
-     - 3.183
-     - 2.991 to 3.439
-     - -0.034
-     - 1.505
-     - 1.422 to 1.618
-     - +0.069
+     - 3.096
+     - 2.904 to 3.353
+     - -0.116
+     - 1.432
+     - 1.349 to 1.542
+     - +0.008
    * - ``u_bank_lane1``
-     - 3.155
-     - 2.963 to 3.411
-     - -0.062
-     - 1.484
-     - 1.400 to 1.597
-     - +0.048
+     - 3.068
+     - 2.876 to 3.326
+     - -0.144
+     - 1.411
+     - 1.329 to 1.522
+     - -0.013
    * - ``u_bank_lane2``
-     - 3.152
-     - 2.960 to 3.408
-     - -0.065
-     - 1.470
-     - 1.387 to 1.583
-     - +0.034
+     - 3.042
+     - 2.849 to 3.299
+     - -0.170
+     - 1.400
+     - 1.317 to 1.510
+     - -0.025
    * - ``u_bank_lane3``
-     - 3.166
-     - 2.974 to 3.422
-     - -0.051
-     - 1.480
-     - 1.397 to 1.594
-     - +0.045
+     - 3.056
+     - 2.864 to 3.313
+     - -0.156
+     - 1.410
+     - 1.327 to 1.520
+     - -0.014
 
 The offset is the partition mean less the top's mean. We hold it within 0.174 ns (2% of the
 period, which is also sign-off's window for registers on port paths around the mean), and every
-position meets that at both corners, so the tree step's target is left as it is. The partition
-registers lead by 0.034 to 0.065 ns at slow and lag by 0.034 to 0.069 ns at fast (run 17: a
-lead of 0.112 to 0.159 ns at slow, within 17 ps at fast). A lead of the partition clock costs
+position meets that at both corners, so the tree step's target is left as it is. In run 21 the
+partition registers lead by 0.116 to 0.170 ns at slow, within 4 ps of the tolerance at
+``u_bank_lane2``, and lie within 0.025 ns at fast (run 20: -0.013 to +0.017 ns at slow, +0.080
+to +0.096 ns at fast). The top's tree, rebuilt on run 21's placement, reaches the partition
+pins 0.13 to 0.17 ns earlier at slow than in run 20 (1.10 to 1.14 ns), while the partition's
+own insertion is unchanged (1.94 to 1.96 ns); the cause was not taken further. A lead of the partition clock costs
 setup into the partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance
 covers the first, and the input minimum, checked below, the second.
 
@@ -233,7 +237,7 @@ fast corner for the minima, and fails on a negative margin. Inputs are read at t
 pin inside the partition and outputs at the output buffer, since OpenSTA gives a hierarchical
 pin no timing. That leaves out the few microns of wire between the port and that pin.
 
-.. list-table:: Budget check, worst margin and port group by position (run record 20)
+.. list-table:: Budget check, worst margin and port group by position (run record 21)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -243,25 +247,25 @@ pin no timing. That leaves out the few microns of wire between the port and that
      - Input min, fast
      - Output min, fast
    * - ``u_bank_lane0``
-     - 0.313 ``wr_data[*]``
-     - 0.504 ``lane_need``
-     - 0.034 ``lane_in_data[*]``
-     - 0.180 ``rd_data[*]``
+     - 0.339 ``wr_data[*]``
+     - 0.229 ``rd_data[*]``
+     - 0.068 ``lane_in_data[*]``
+     - 0.165 ``rd_data[*]``
    * - ``u_bank_lane1``
-     - 0.278 ``wr_data[*]``
-     - 0.527 ``rd_valid``
-     - 0.036 ``lane_in_data[*]``
-     - 0.195 ``rd_data[*]``
+     - 0.301 ``wr_data[*]``
+     - 0.150 ``rd_valid``
+     - 0.082 ``lane_in_valid``
+     - 0.154 ``rd_data[*]``
    * - ``u_bank_lane2``
-     - 0.409 ``cfg_addr[*]``
-     - 0.541 ``lane_out_i[*]``
-     - 0.030 ``lane_in_data[*]``
-     - 0.190 ``rd_data[*]``
+     - 0.293 ``cfg_addr[*]``
+     - 0.049 ``rd_data[*]``
+     - 0.096 ``lane_in_valid``
+     - 0.118 ``rd_data[*]``
    * - ``u_bank_lane3``
-     - 0.417 ``cfg_addr[*]``
-     - 0.119 ``lane_out_i[*]``
-     - 0.025 ``lane_in_data[*]``
-     - 0.196 ``rd_data[*]``
+     - 0.302 ``cfg_addr[*]``
+     - 0.057 ``rd_data[*]``
+     - 0.075 ``lane_in_valid``
+     - 0.155 ``rd_data[*]``
 
 The top's flow keeps to the budgets (``flow/mlc_top/budgets.tcl``). Once the clock tree is
 built, it gives every clock-to-output arc and every setup and hold check of each partition
@@ -277,12 +281,14 @@ timing still time the partitions as built. Before this, in run 18, the top's pat
 The annotation reads the launch at the partition pin's late clock arrival, and flat timing's
 register mean lay up to 0.065 ns later in run 18, which the top ECO's setup target of 0.10 ns
 covers. With every budget 0.5 ns tighter (``--tighter``) the check fails in every position
-(run 16's design).
+(run 16's design). In run 21 every position passes; the least margins are +0.049 ns on the
+output maximum (``rd_data`` at ``u_bank_lane2``) and +0.068 ns on the input minimum
+(``lane_in_data`` at ``u_bank_lane0``).
 
 The top's sign-off times each partition by its timing view, and flat timing times the paths
 that cross each boundary through the partitions' own netlists and parasitics:
 
-.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 18; not restated from run 20)
+.. list-table:: Worst slack across each boundary, flat timing, functional mode (ns, run record 21)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -292,28 +298,28 @@ that cross each boundary through the partitions' own netlists and parasitics:
      - Hold into
      - Hold out of
    * - ``u_bank_lane0``
-     - 2.420
-     - 2.583
-     - 0.184
-     - 0.251
+     - 2.541
+     - 2.188
+     - 0.249
+     - 0.256
    * - ``u_bank_lane1``
      - 2.559
-     - 2.468
-     - 0.203
-     - 0.263
+     - 2.348
+     - 0.283
+     - 0.256
    * - ``u_bank_lane2``
-     - 2.000
-     - 0.899
-     - 0.301
-     - 0.224
+     - 1.969
+     - 1.302
+     - 0.367
+     - 0.278
    * - ``u_bank_lane3``
-     - 1.823
-     - 0.887
-     - 0.284
-     - 0.235
+     - 1.780
+     - 1.105
+     - 0.343
+     - 0.242
 
 Setup is at the slow corner and hold at the fast corner. In the ``shift`` mode flat timing
-leaves at least 7.274 ns of setup and 0.061 ns of hold over the whole design.
+leaves at least 8.008 ns of setup and 0.062 ns of hold over the whole design (run 21).
 
 
 Bank path delays
@@ -497,7 +503,7 @@ TopMetal2 straps join them by vias at every crossing and are fed at both ends on
 east die edges. The static drop limit of 3% a rail (Specification, Power) is shared, 2% inside
 the partition (fed at the crossings) and 1% at the top, since the two add.
 
-.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 18)
+.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 21)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -510,15 +516,15 @@ the partition (fed at the crossings) and 1% at the top, since the two add.
      - 3.28 mV (0.273%)
      - 2%
    * - ``mlc_top``
-     - 10.08 mV (0.840%)
-     - 10.90 mV (0.908%)
+     - 10.06 mV (0.839%)
+     - 11.09 mV (0.924%)
      - 1%
 
 The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.0 mW
 a partition and 542.2 mW for the block, which is well above the workload's figure and so
 gives margin. Sign-off's power figure from the workload run's activity on the final netlists
-is 43.8 mW for one partition and 202.3 mW for the top with its four
-partitions.
+is 43.8 mW for one partition and 202.4 mW for the top with its four
+partitions (run 21).
 
 
 Fill and density
@@ -534,7 +540,7 @@ them only where the partition leaves it free. The databases hold no fill. The si
 command's drc check runs the kit's main deck, its extra rules and its density deck on the
 filled GDS at both levels.
 
-.. list-table:: Global density after fill (sign-off density deck, run record 18)
+.. list-table:: Global density after fill (sign-off density deck, run record 21)
    :header-rows: 1
    :widths: 22 16 16 16 30
 
@@ -544,38 +550,38 @@ filled GDS at both levels.
      - Limit
      - Note
    * - Activ
-     - 35.94%
-     - 35.43%
+     - 35.95%
+     - 35.45%
      - 35 to 55%
      - cells' own Activ, fill outside the rows
    * - GatPoly
      - 23.67%
-     - 24.40%
+     - 24.38%
      - at least 15%
      -
    * - Metal1
      - 45.24%
-     - 46.02%
+     - 46.01%
      - 35 to 60%
      -
    * - Metal2
-     - 39.61%
-     - 40.22%
+     - 39.60%
+     - 40.18%
      - 35 to 60%
      -
    * - Metal3
-     - 38.71%
+     - 38.67%
      - 39.42%
      - 35 to 60%
      -
    * - Metal4
-     - 46.93%
-     - 46.93%
+     - 46.92%
+     - 46.92%
      - 35 to 60%
      -
    * - Metal5
-     - 52.13%
-     - 53.53%
+     - 52.14%
+     - 53.60%
      - 35 to 60%
      -
    * - TopMetal1
@@ -596,48 +602,63 @@ partition's TopMetal2 fill keeps 4.9 um clear of that band, and the top's floorp
 the straps leave it. Any parent that places the partition again must keep its TopMetal2 straps
 inside those bands.
 
-The fill changes the wires' capacitance, and the extraction does not see it.
+The fill changes the wires' capacitance, and sign-off's extraction does not see it.
 ``scripts/fill_timing.sh`` bounds the effect from above: it adds the metal fill to a scratch
 copy of the final database as grounded shapes on ``VSS`` and times the level again with the
 same extraction. Floating fill couples less than grounded fill, so the true loss lies between
 zero and this bound.
 
-.. list-table:: Fill timing bound (``scripts/fill_timing.sh``, run record 18, ns)
+.. list-table:: Fill timing bound (``scripts/fill_timing.sh``, ns)
    :header-rows: 1
    :widths: 22 19 19 20 20
 
-   * - Level
+   * - Level and run record
      - Setup, no fill
      - Setup, grounded fill
      - Hold, no fill
      - Hold, grounded fill
-   * - ``mlc_bank_lane``
+   * - ``mlc_bank_lane``, 20
      - +0.103
      - -0.307
      - +0.058
      - +0.067
-   * - ``mlc_top``
-     - +0.447
-     - +0.026
-     - +0.104
-     - +0.103
-   * - ``mlc_top``, run record 20
+   * - ``mlc_top``, 20
      - +0.129
      - -0.145
      - +0.069
      - +0.060
+   * - ``mlc_bank_lane``, 21
+     - +0.231
+     - +0.172
+     - +0.071
+     - +0.069
+   * - ``mlc_top``, 21
+     - +0.147
+     - +0.071
+     - +0.037
+     - +0.039
 
-Since run 19 the top's flow, and this check with it, times the partitions by their port
-budgets, and the top's ECO reached +0.129 ns of the 0.52 ns that its sizing asks for. In run 20
-neither level's margin covers the bound.
+The top's rows time the partitions by their port budgets, as the top's ECO does (Port
+budgets), which is why they read below the top's sign-off slack. Since run 21 the closing ECO
+repairs and checks on an extraction that holds the fill
+(``flow/eco/fill_parasitics.sh``): each check streams the database as the final stage does,
+fills the stream with ``flow/fill/fill.py``, adds the fill to a copy of the database as
+grounded shapes and extracts it at both corners, beside the extraction without fill that
+sign-off's matches. Each round's first repair sizes cells on the extraction with the fill and
+takes no placement estimate, so that the resized nets keep the fill's load. A miss with the
+fill takes another round; it does not fail the stage, and ``scripts/fill_timing.sh`` judges the
+final GDS. In run 21 the fill that the ECO's last check made was the final GDS's, box for box,
+at the partition (599,599 boxes), and the check's slacks agree with the bound's within 1 ps.
 
-The closing ECO's sizing asks for the bound beyond each level's target (0.41 ns partition, 0.39
-ns top, ``flow/eco/fill_margin.mk``). The top reached it, so the top's margin covers grounded
-fill. The partition did not, and its half of the check fails and stands open: its sizing pass
-times resized nets on placement estimates, read the ask met after four cells, and gained 0.019
-ns. The hold loss is a few picoseconds. OpenROAD's extraction has no model of floating fill,
-and keeping fill off the wires of the layers above and below (tried on run 16's partition) left
-Metal1 to Metal4 at 24 to 34% against the kit's 35%.
+The partition's worst path with fill, in runs 17 to 20, was the tree from ``reset_stage`` to
+the clock gates' ``SCE`` pins: ten buffers, ``buf_1`` among them driving 0.2 pF at slews over
+1 ns. Sizing its first buffer up (``fanout7309``, ``buf_1`` to ``buf_2``) gains it 0.5 ns.
+Runs 18 to 20 asked the sizing for the bound beyond the target (0.41 ns partition, 0.39 ns
+top), but on placement estimates for every net that it resized: they drop the fill's load, the
+sizing read the ask met after four cells, and the partition gained 0.019 ns. The hold loss is a
+few picoseconds. OpenROAD's extraction has no model of floating fill, and keeping fill off the
+wires of the layers above and below (tried on run 16's partition) left Metal1 to Metal4 at 24
+to 34% against the kit's 35%.
 
 What a parent must still do:
 
@@ -738,7 +759,7 @@ view step now corrects: clock-to-output up to 0.10 ns pessimistic from the doubl
 arcs up to 0.62 ns optimistic on ``scan_en`` (0.13 ns on functional inputs) for want of
 derates, and the top's clock tree paths 0.94 ns short.
 
-.. list-table:: Largest difference, view less netlist (``scripts/view_check.sh``, run record 18, ns)
+.. list-table:: Largest difference, view less netlist (``scripts/view_check.sh``, run record 21, ns)
    :header-rows: 1
    :widths: 22 16 16 16 15 15
 
@@ -751,7 +772,7 @@ derates, and the top's clock tree paths 0.94 ns short.
    * - ``mlc_bank_lane`` slow
      - +0.0000
      - +0.0000
-     - -0.0049
+     - -0.0047
      - +0.0000
      - +0.0000
    * - ``mlc_bank_lane`` typ
@@ -763,19 +784,19 @@ derates, and the top's clock tree paths 0.94 ns short.
    * - ``mlc_bank_lane`` fast
      - +0.0000
      - +0.0000
-     - -0.0074
+     - -0.0073
      - +0.0000
      - +0.0000
    * - ``mlc_top`` slow
      - +0.0000
      - +0.0000
-     - -0.0027
+     - -0.0032
      - +0.0000
      - +0.0000
    * - ``mlc_top`` typ
      - +0.0000
      - +0.0000
-     - -0.0033
+     - -0.0035
      - +0.0000
      - +0.0000
    * - ``mlc_top`` fast
@@ -798,7 +819,7 @@ the registers' clock arrivals. On run 18's hand-off, written before commit 5a9a0
 the output delays off by twice the mean (4.24 ns at the partition's ``lane_out_q[2]``, slow).
 With the hand-off constraints rebuilt at that commit:
 
-.. list-table:: Port slacks, view with its constraints less netlist with its own (func, run record 18, ns)
+.. list-table:: Port slacks, view with its constraints less netlist with its own (func, run record 21, ns)
    :header-rows: 1
    :widths: 22 18 18 18 24
 
@@ -808,25 +829,30 @@ With the hand-off constraints rebuilt at that commit:
      - Bound
      - Result
    * - ``mlc_bank_lane`` slow
-     - +0.193
+     - +0.194
      - +0.172
-     - 1.298
+     - 1.293
      - within
    * - ``mlc_bank_lane`` fast
-     - -0.079
-     - +0.072
-     - 0.608
+     - -0.087
+     - +0.079
+     - 0.606
      - within
    * - ``mlc_top`` slow
-     - -1.542 (``rst_n``)
-     - +5.789 (``hrdata[7]``)
-     - 2.990
-     - hold fails
+     - -1.538 (``rst_n``)
+     - +0.140 (``scan_out[0]``)
+     - 2.836
+     - within
    * - ``mlc_top`` fast
-     - -0.302 (``rst_n``)
-     - +2.074 (``hrdata[7]``)
-     - 1.370
-     - hold fails
+     - -0.317 (``rst_n``)
+     - +0.050 (``scan_out[2]``)
+     - 1.297
+     - within
+
+The top reads its early views as the minimum library here (Early views, below). In run 18,
+before them, the top's hold at ``hrdata[7]`` lay 5.789 ns (slow) and 2.074 ns (fast) apart,
+over the bounds. In the ``shift`` mode of run 21 the top's setup at ``rst_n`` lies +2.830 ns
+apart at slow and +1.286 ns at fast, within 6 and 12 ps of the bounds.
 
 The partition's remaining differences are smaller than the delay of the clock port's driver
 (0.27 ns on the mean at slow), which the netlist's constraints model and the view leaves to the
@@ -844,12 +870,12 @@ moved down by the difference between the latest and the earliest path to that ou
 edge and launching clock, timed underated with no port load as the view's own arcs are. Its
 checks and clock tree paths are the view's. A parent reads the view as the maximum library of a
 corner and the early view as its minimum library (in OpenSTA, ``read_liberty -max`` and
-``read_liberty -min``). The largest move is 6.32 ns at slow and 2.22 ns at fast (run record 20), at
-``hrdata[7]``. ``scripts/view_check.sh`` compares the early view's clock-to-output with the
-netlist's earliest, and times the view's constraints with both libraries. In run 20 the
+``read_liberty -min``). The largest move is 6.231 ns at slow and 2.207 ns at fast (run record
+21), at ``hrdata[13]``. ``scripts/view_check.sh`` compares the early view's clock-to-output with the
+netlist's earliest, and times the view's constraints with both libraries. In run 21 the
 earliest clock-to-output agrees within 4.3 ps at every corner, and the top's hold at its ports
-agrees within 0.145 ns at slow and 0.053 ns at fast, against bounds of 2.99 and 1.37 ns; the
-largest setup difference stays at ``rst_n`` (-1.58 ns at slow), which the netlist's constraints
+agrees within 0.140 ns at slow and 0.050 ns at fast, against bounds of 2.84 and 1.30 ns; the
+largest setup difference stays at ``rst_n`` (-1.54 ns at slow), which the netlist's constraints
 time by a maximum delay between internal registers that the view's leave out. With the view
 read in place of the early view (``--fault late-as-early``, run 18's build) the check fails at
 ``hrdata[7]`` by 2.24 ns. The partition has no early view: every port of its view agrees with
@@ -857,9 +883,26 @@ the netlist within 0.2 ns.
 
 What was not checked on these views:
 
-- The fill effect on timing is bounded, not measured (Fill and density), and in run 20 the
-  bound is larger than either level's setup margin (the top's timed with the partitions by
-  their budgets).
+- The fill effect on timing is bounded, not measured (Fill and density). In run 21 both levels'
+  margins cover the bound (partition +0.172 ns, top +0.071 ns with grounded fill); the views
+  are written from the extraction without fill.
 - The partition's abstract does not obstruct TopMetal2, which holds its fill outside the
   straps' bands.
 - The partition has no early view (its ports agree within 0.2 ns, above).
+
+Open items in this hand-off
+===========================
+
+- Run 21's top GDS passes the kit's antenna deck in sign-off, but the deck read strictly
+  (``scripts/antenna_strict.sh``, a diode counted only where the layers up to it join it)
+  finds 20 items: the gates of two hold buffers that the closing ECO put on ``rd_data[151]`` and
+  ``rd_data[212]``, partition outputs, on Metal3 to TopMetal2. The partition abstract's
+  diffusion area satisfies the router's own check there. Commit 4cbcdf0 adds a stage after the
+  ECO that puts a diode beside each top gate on a partition output's net
+  (``flow/mlc_top/eco_diodes.tcl``); on a copy of run 21's ECO database it added 253 diodes and
+  the strict deck read 0 items on that database's stream. Run 21's released GDS does not hold
+  them.
+- The partition registers lead the top's by up to 0.170 ns at slow in run 21, within 4 ps of
+  the 0.174 ns tolerance (Clocking at the boundary).
+- In the ``shift`` mode the top's setup at ``rst_n`` on the view with its constraints lies
+  within 6 ps of the check's bound at slow (Timing views).

@@ -233,7 +233,7 @@ from the parent's own registers' mean arrival, so that the registers on both sid
 edge together. The Liberty views give the same figure as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` (the latest and earliest register).
 
-.. list-table:: Clock insertion delay of ``mlc_top``, port to register, flat timing (run record 18)
+.. list-table:: Clock insertion delay of ``mlc_top``, port to register, flat timing (run record 21)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -246,27 +246,27 @@ edge together. The Liberty views give the same figure as ``max_clock_tree_path``
    * - ``clk``
      - slow
      - 29,544
-     - 2.960 ns
-     - 3.168 ns
-     - 3.439 ns
+     - 2.849 ns
+     - 3.076 ns
+     - 3.353 ns
    * - ``clk``
      - fast
      - 29,544
-     - 1.381 ns
-     - 1.481 ns
-     - 1.618 ns
+     - 1.317 ns
+     - 1.414 ns
+     - 1.542 ns
    * - ``hclk``
      - slow
      - 854
-     - 0.739 ns
-     - 0.878 ns
-     - 0.900 ns
+     - 0.869 ns
+     - 0.884 ns
+     - 0.905 ns
    * - ``hclk``
      - fast
      - 854
-     - 0.324 ns
-     - 0.383 ns
-     - 0.400 ns
+     - 0.372 ns
+     - 0.386 ns
+     - 0.410 ns
 
 The ``clk`` figures hold every register of the block, the four partitions' included. The
 hand-off writes each mode's constraints twice. ``mlc_top_func.sdc`` and ``mlc_top_shift.sdc``
@@ -280,8 +280,8 @@ minimum as the netlist's timing derates a reference pin.
 Each corner has two Liberty views. ``mlc_top_CORNER.lib`` carries the latest clock-to-output
 at each output and serves as the maximum library, for setup. ``mlc_top_CORNER_early.lib``
 carries the earliest and serves as the minimum library, for hold (in OpenSTA, ``read_liberty
--max`` and ``read_liberty -min``): at the AHB outputs the earliest path is up to 2.22 ns shorter
-at the fast corner (run record 20). The integration notes give the comparison with the netlist
+-max`` and ``read_liberty -min``): at the AHB outputs the earliest path is up to 2.21 ns shorter
+at the fast corner (run record 21). The integration notes give the comparison with the netlist
 (Timing views).
 
 

@@ -329,3 +329,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
      - 362,150 (sign-off cell_area_um2)
+   * - 21
+     - 7ef167d
+     - mlc_bank_lane
+     - on run 20's build, from the closing ECO on an extraction with the fill; whole sign-off PASS with extra rules and density; release PASS; fill timing bound PASS (+0.172 ns with grounded fill)
+     - +0.291 (sign-off)
+     - 0
+     - +0.071
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density)
+     - 856,080 (sign-off cell_area_um2)
+   * - 21
+     - 7ef167d
+     - mlc_top
+     - the top from placement on the new partition views; whole sign-off PASS; release PASS; fill timing bound PASS (+0.071 ns with grounded fill); strict antenna deck FAIL (20 items at two hold buffers)
+     - +0.556 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 20 items
+     - 361,290 (sign-off cell_area_um2)

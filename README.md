@@ -10,18 +10,17 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off, with one own check open.** Run 19 (commit 6ae0c91, run record
-`runs/19_closing_run.rst`) built both levels from a clean checkout in one `make signoff` at 10
-threads. Run 20 (commit b91a8fd, run record `runs/20_closing_run.rst`) rebuilt the top on a copy
-of that build with one correction, and ran the sign-off command whole at each level, with the
-kit's extra DRC rules and its density deck on the filled layouts, and every own check. The
-verdicts are `SIGNOFF PASS mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items).
-The top's flow now keeps to the partition budgets and the top has early timing views for hold,
-so the budget check and the view check pass. One own check fails and is listed in
-`signoff/pending`: neither level's setup margin covers its fill timing bound with grounded fill
-(Closed and open). Figures come from run 20 (commit b91a8fd), whose partition is run 19's
-unchanged, unless a row names another run. Runs 19 and 20 are not a release: the last release
-is 1.3 (Release).
+**Status: signed off, with one own check open.** Run 21 (commit 7ef167d, run record
+`runs/21_closing_run.rst`) ran one `make signoff` at 10 threads on a copy of run 20's build:
+the partition from its closing ECO, which now repairs and checks on an extraction that holds
+the metal fill, and the top from placement. The sign-off command ran whole at each level, with
+the kit's extra DRC rules and its density deck on the filled layouts: `SIGNOFF PASS
+mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release`
+passed at both levels on that build (release 1.4, Release). The fill timing bound now passes at
+both levels. One own check fails: the strict reading of the kit's antenna deck finds 20 items at
+two of the top ECO's hold buffers (Closed and open); a stage after the ECO that corrects it
+(commit 4cbcdf0) was tried on run 21's database only. Figures come from run 21 unless a row
+names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -31,17 +30,16 @@ their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2).
 
 ## Targets and results
 
-Figures come from run 20 (commit b91a8fd, run record `runs/20_closing_run.rst`), whose
-partition is run 19's unchanged and repeats run 18's, unless the Run column names another
-source. The main sizes and margins are derived in the
+Figures come from run 21 (commit 7ef167d, run record `runs/21_closing_run.rst`) unless the
+Run column names another source. The main sizes and margins are derived in the
 specification (Floorplan, Margins).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.103 ns, top +0.471 ns (sign-off) | 20 |
-| Hold, fast corner, extracted, both modes | met | partition +0.070 ns, top +0.100 ns (sign-off) | 20 |
-| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.105 ns (slow), hold +0.247 ns slow, +0.061 ns fast, both modes | 20, `scripts/flat_timing.sh` |
-| Partition port budgets against the top's paths, every port and position | met | met; least margins +0.119 ns (output maximum, `lane_out_i` at `u_bank_lane3`) and +0.025 ns (input minimum, `lane_in_data` at `u_bank_lane3`) | 20, `scripts/budget_check.sh` |
+| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.291 ns, top +0.556 ns (sign-off) | 21 |
+| Hold, fast corner, extracted, both modes | met | partition +0.071 ns, top +0.103 ns (sign-off) | 21 |
+| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.650 ns (slow), hold +0.249 ns slow, +0.062 ns fast, both modes | 21, `scripts/flat_timing.sh` |
+| Partition port budgets against the top's paths, every port and position | met | met; least margins +0.049 ns (output maximum, `rd_data` at `u_bank_lane2`) and +0.068 ns (input minimum, `lane_in_data` at `u_bank_lane0`) | 21, `scripts/budget_check.sh` |
 | Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 18 |
 | Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 18 |
 | Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 18 |
@@ -50,12 +48,13 @@ specification (Floorplan, Margins).
 | Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 18 |
 | Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 18 |
 | Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 18 |
-| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.941% top (run 19: 1.368%, corrected in run 20) | `scripts/ir_drop.sh`, 20 |
-| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; strict antenna deck on the top's merged GDS: 0 items; fill against the top's wires at the partition edges: 0 items | sign-off, `scripts/antenna_strict.sh`, `scripts/fill_edges.py`, 20 |
+| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.924% top (VSS; VDD 0.839%) | `scripts/ir_drop.sh`, 21 |
+| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; fill against the top's wires at the partition edges: 0 items; strict antenna deck on the top's merged GDS: 20 items, FAIL (run 20: 0) | sign-off, `scripts/fill_edges.py`, `scripts/antenna_strict.sh`, 21 |
+| Metal fill's timing effect, bounded with grounded fill (own check) | setup and hold met | partition +0.231 to +0.172 ns, top +0.147 to +0.071 ns (the top timed with the partitions by their budgets) | `scripts/fill_timing.sh`, 21 |
 | Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 18 |
 | Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 18 |
 | Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 18 |
-| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 20 |
+| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 21 |
 
 ## Layout of the repository
 
@@ -117,60 +116,51 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/fill_edges.py` | the top's own metal inside each partition outline against the partition's fill on the merged GDS: overlaps and spacing under 0.42 um | run 17's top GDS (750 items) |
 | `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
 | `scripts/stage_table.py` | worst setup and hold of each level at each stage of a build, placement to the last ECO round | `--bad-input` (a build without the partition's ECO log) |
-| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations; fails the final stage on a miss | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses) |
+| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round on a miss with it | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
 
 ## Closed and open
 
-Closed in runs 19 and 20 (run records `runs/19_closing_run.rst`, `runs/20_closing_run.rst`):
+Closed in run 21 (run record `runs/21_closing_run.rst`):
 
-- Partition budgets against the top's paths. The top's flow times each partition by the port
-  budgets of the partition's SDC once the tree is built (`flow/mlc_top/budgets.tcl`): the
-  maxima from the tree stage on, the minima on the routed design in the ECO. Sign-off and the
-  views still time the partitions by their views. `scripts/budget_check.sh` passes in every
-  position (run 18: `lane_out_i` -0.614 ns at `u_bank_lane3`; run 20: least margin +0.119 ns
-  there).
-- The top's hold at its AHB outputs in the hand-off. Each corner of the top now has an early
-  view, `mlc_top_CORNER_early.lib`, with the earliest clock-to-output at each output, for a
-  parent's hold analysis as the minimum library (`flow/handoff/early_view.tcl`).
-  `scripts/view_check.sh` compares it with the netlist and reads it as the minimum library in
-  the port-slack comparison: the top's hold at its ports agrees within 0.145 ns at slow and
-  0.053 ns at fast (run 18: 5.789 and 2.074 ns apart at `hrdata[7]`).
-- Run 19 gave the minima to the tree stage too. Its placement estimates read 309 hold misses
-  at the partition inputs, the repair put 390 delay cells along the partition edges, and the
-  top's static VDD drop rose to 1.368%, with a cell in a channel and 20 items of the strict
-  antenna deck. Run 20, with the minima moved to the ECO, passes all three (0.941%, 0 cells, 0
-  items).
-- CI (`.ci/run`, `make ci`) passed in 11.0 minutes from a fresh clone of 6ae0c91 with an empty
-  HOME; the commits after it change the top's flow file `flow/mlc_top/budgets.tcl` (which CI
-  does not run) and documents.
-- Closures of runs 17 and 18 stand: fill at the partition edges (0 items in run 20), corrected
-  view constraints, the partition testbench and mutants 94 and 104, antenna data in both
-  abstracts, the clock offset between the levels (partition less top -0.013 to +0.017 ns slow,
-  +0.080 to +0.096 ns fast in run 20, within 0.174 ns), the timing views read back at every
-  corner (within 8 ps), the layer RC of the estimates.
+- The metal fill's timing bound (`scripts/fill_timing.sh`, removed from `signoff/pending`): the
+  partition +0.231 to +0.172 ns and the top +0.147 to +0.071 ns with grounded fill (run 20:
+  +0.103 to -0.307 and +0.129 to -0.145 ns). The closing ECO now repairs and checks on an
+  extraction that holds the fill (`flow/eco/fill_parasitics.sh`): each check streams and fills
+  the database as the final stage does, and each round's sizing pass times on that extraction
+  without a placement estimate, so that resized nets keep the fill's load. Runs 18 to 20 sized on
+  estimates that dropped the fill's load. In run 21 the fill of the ECO's last check was the
+  final GDS's box for box at the partition. This was the fourth attempt; the three before it
+  are in the integration notes (Fill and density).
+- Closures of runs 17 to 20 stand, restated from run 21: the budget check (least margins
+  +0.049 ns output maximum, +0.068 ns input minimum), the view check with the top's early
+  views (hold at the top's ports within 0.140 ns slow, 0.050 ns fast), fill at the partition
+  edges (0 items), antenna data in both abstracts, the clock offset (partition less top -0.116
+  to -0.170 ns at slow, -0.025 to +0.008 ns at fast, within 0.174 ns), the timing views read
+  back at every corner (within 7.3 ps).
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
-  electrical, the closing ECO loop, the strict antenna deck, the lock check in a clone.
+  electrical, the closing ECO loop, the lock check in a clone.
 
 Open:
 
-- `fill_timing` (in `signoff/pending`): neither level's setup margin covers its fill timing
-  bound with grounded fill in run 20: partition +0.103 to -0.307 ns, top +0.129 to -0.145 ns.
-  The top is timed as its ECO times it, with the partitions by their budgets, and its ECO
-  reached +0.129 ns of the 0.52 ns its sizing asks for; in run 18, timed by the partition
-  views, the top's half passed. Three attempts: the grounded bound itself, fill kept off the
-  wires of the layers above and below (Metal1 to Metal4 then fell under the kit's 35%), and the
-  ECO's sizing asking for the bound, which gained the partition 0.019 ns, because its sizing
-  times resized nets on placement estimates. OpenROAD's extraction has no model of floating
-  fill, so the true loss is not measured. ECO rounds on an extraction that holds the fill were
-  not tried.
-- Run 20 is not released: `signoff run --release` was not run on it, and the layout pictures
-  in `runs/` are still run 18's.
-- The top's static VDD drop is 0.941% of its 1% share in run 20; the worst point is a hold
-  buffer beside a partition edge, where the ECO puts the budget minima's hold buffers (217 in
-  the top, run 18: 7).
+- The strict antenna deck (`scripts/antenna_strict.sh`) fails on run 21's top GDS with 20
+  items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
+  `rd_data[212]`, partition outputs, on Metal3 to TopMetal2. The kit's own deck passes them in
+  sign-off, and so do check_antennas and the ECO's repair, because the partition abstract
+  declares its outputs' diffusion area. Commit 4cbcdf0 adds a stage after the ECO that puts a
+  diode beside every top gate on a partition output's net (`flow/mlc_top/eco_diodes.tcl`). On a
+  copy of run 21's ECO database it added 253 diodes with 0 antenna nets and 0 routing
+  violations, and the strict deck read 0 items on that database's stream. It has not run in a
+  `make signoff`, and its failure path (an antenna or routing violation after the diodes) has
+  not been seen to fail.
+- The partition registers lead the top's by up to 0.170 ns at slow in run 21
+  (`u_bank_lane2`), within 4 ps of the 0.174 ns tolerance; the top's tree reaches the
+  partition pins 0.13 to 0.17 ns earlier than in run 20, for a cause not yet found.
+- In the `shift` mode the top's setup at `rst_n`, view with its constraints against the
+  netlist, lies within 6 ps of the view check's bound at slow.
 - The partition's abstract does not obstruct TopMetal2, which holds its fill outside the top
   straps' bands; the bands are stated in the integration notes.
 - A slew margin at global route was not tried (36 slew misses before the partition's ECO).
+- The placement pictures in `runs/` were not redrawn from run 21 (the routed ones were).
 
 Weaknesses of the tests, as found by sign-off's mutants and by reading the RTL. Each of these
 mutants survives every bench run, and no port shows the change under the specified protocol,
@@ -190,7 +180,18 @@ bars do not count.
 
 ## Release
 
-Runs 19 and 20 (commits 6ae0c91 and b91a8fd) are not released.
+Release 1.4 is the commit that holds run 21's records (this README's, with run record
+`runs/21_closing_run.rst`); the design and flow that run 21 built are those of commit 7ef167d,
+and commit 4cbcdf0 after it adds the diode stage, which run 21 did not run. `signoff run
+signoff/NAME.toml --release` was run at both levels on run 21's build from a checkout of
+7ef167d holding run 21's `runs/signoff.csv` (`SIGNOFF PASS mlc_bank_lane`, 30 items; `SIGNOFF
+PASS mlc_top`, 31 items). It adds the closing ECO on an extraction with the fill, and with it
+the fill timing bound at both levels. Open at release 1.4: the strict antenna deck's 20 items
+at two hold buffers of the top, the partition's TopMetal2 obstruction (Closed and open).
+
+Run 20's build (commit b91a8fd) also passed `signoff run --release` at both levels (30 and 31
+items), from a checkout of 56190de; it is not a release, since its fill timing bound failed at
+both levels.
 
 Release 1.3 is commit 4a8903c (tag `v1.3`), which holds run 18's records; the design and flow
 are those of commit 75a2287, built in run 18 from a clean
