@@ -180,7 +180,7 @@ bars do not count.
 
 ## Release
 
-Release 1.4 is the commit that holds run 21's records (this README's, with run record
+Release 1.4 is commit 0a2d18d (tag `v1.4`), which holds run 21's records (with run record
 `runs/21_closing_run.rst`); the design and flow that run 21 built are those of commit 7ef167d,
 and commit 4cbcdf0 after it adds the diode stage, which run 21 did not run. `signoff run
 signoff/NAME.toml --release` was run at both levels on run 21's build from a checkout of
