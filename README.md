@@ -137,6 +137,8 @@ Closed in run 21 (run record `runs/21_closing_run.rst`):
   edges (0 items), antenna data in both abstracts, the clock offset (partition less top -0.116
   to -0.170 ns at slow, -0.025 to +0.008 ns at fast, within 0.174 ns), the timing views read
   back at every corner (within 7.3 ps).
+- CI (`.ci/run`, `make ci`) passed in 9.4 minutes from a fresh clone of 92885a6 with an empty
+  HOME, beside other runs on the machine.
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the lock check in a clone.
 
