@@ -900,8 +900,8 @@ Open items in this hand-off
   diffusion area satisfies the router's own check there. Commit 4cbcdf0 adds a stage after the
   ECO that puts a diode beside each top gate on a partition output's net
   (``flow/mlc_top/eco_diodes.tcl``); on a copy of run 21's ECO database it added 253 diodes and
-  the strict deck read 0 items on that database's stream. Run 21's released GDS does not hold
-  them.
+  the strict deck read 0 items on that database's stream, and again on the final GDS of run 22
+  (a ``make signoff`` of that commit, not released). Run 21's released GDS does not hold them.
 - The partition registers lead the top's by up to 0.170 ns at slow in run 21, within 4 ps of
   the 0.174 ns tolerance (Clocking at the boundary).
 - In the ``shift`` mode the top's setup at ``rst_n`` on the view with its constraints lies

@@ -349,3 +349,13 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 20 items
      - 361,290 (sign-off cell_area_um2)
+   * - 22
+     - 4cbcdf0
+     - mlc_top
+     - on run 21's build, the top's final stage with the diode stage after the ECO; whole sign-off PASS at both levels; strict antenna deck 0 items; fill timing bound PASS (+0.051 ns); timing checks not recorded; not released
+     - +0.556 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
+     - 362,670 (sign-off cell_area_um2)

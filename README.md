@@ -19,7 +19,7 @@ mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff ru
 passed at both levels on that build (release 1.4, Release). The fill timing bound now passes at
 both levels. One own check fails: the strict reading of the kit's antenna deck finds 20 items at
 two of the top ECO's hold buffers (Closed and open); a stage after the ECO that corrects it
-(commit 4cbcdf0) was tried on run 21's database only. Figures come from run 21 unless a row
+(commit 4cbcdf0) passes it in run 22, which is not released. Figures come from run 21 unless a row
 names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
@@ -144,16 +144,17 @@ Closed in run 21 (run record `runs/21_closing_run.rst`):
 
 Open:
 
-- The strict antenna deck (`scripts/antenna_strict.sh`) fails on run 21's top GDS with 20
-  items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
+- Release 1.4's top GDS (run 21) fails the strict antenna deck (`scripts/antenna_strict.sh`)
+  with 20 items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
   `rd_data[212]`, partition outputs, on Metal3 to TopMetal2. The kit's own deck passes them in
   sign-off, and so do check_antennas and the ECO's repair, because the partition abstract
   declares its outputs' diffusion area. Commit 4cbcdf0 adds a stage after the ECO that puts a
-  diode beside every top gate on a partition output's net (`flow/mlc_top/eco_diodes.tcl`). On a
-  copy of run 21's ECO database it added 253 diodes with 0 antenna nets and 0 routing
-  violations, and the strict deck read 0 items on that database's stream. It has not run in a
-  `make signoff`, and its failure path (an antenna or routing violation after the diodes) has
-  not been seen to fail.
+  diode beside every top gate on a partition output's net (`flow/mlc_top/eco_diodes.tcl`). Run
+  22 (run record `runs/22_closing_run.rst`, on a copy of run 21's build) ran it in `make
+  signoff`: 253 diodes, the strict deck 0 items, `SIGNOFF PASS` at both levels, fill bound
+  +0.051 ns at the top. Run 22 is not released, its timing checks had not finished when it was
+  recorded, and the stage's failure path (an antenna or routing violation after the diodes)
+  has not been seen to fail.
 - The partition registers lead the top's by up to 0.170 ns at slow in run 21
   (`u_bank_lane2`), within 4 ps of the 0.174 ns tolerance; the top's tree reaches the
   partition pins 0.13 to 0.17 ns earlier than in run 20, for a cause not yet found.
