@@ -40,7 +40,7 @@ $(BANK)/synth.v: $(BANK)/synth.stamp
 	$(BANK_ORFS) do-yosys-canonicalize do-yosys
 	cp $(BANK_RESULTS)/1_2_yosys.v $@
 
-$(BANK)/place.stamp: $(BANK)/synth.v $(BANK_SETUP) $(addprefix $(BANK_FLOW)/,floorplan.tcl pdn.tcl scan.tcl capture.tcl) FORCE
+$(BANK)/place.stamp: $(BANK)/synth.v $(BANK_SETUP) $(addprefix $(BANK_FLOW)/,floorplan.tcl pdn.tcl scan.tcl capture.tcl detail_place.tcl spares.tcl) FORCE
 	$(stamp)
 
 $(BANK)/placed.odb: $(BANK)/place.stamp
@@ -137,7 +137,7 @@ BANK_CORNERS = slow typ fast
 BANK_SPEF = $(foreach corner,$(BANK_CORNERS),$(BANK)/abstract/mlc_bank_lane_$(corner).spef)
 BANK_VIEWS = $(addprefix $(BANK)/abstract/mlc_bank_lane,.lef _slow.lib _typ.lib _fast.lib)
 
-$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl scripts/view_check.tcl FORCE
+$(BANK)/abstract.stamp: $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/mlc_bank_lane.sdc flow/mlc_top/straps.mk flow/handoff/extract.tcl flow/handoff/lef_antenna.tcl scripts/view_check.tcl FORCE
 	$(stamp)
 
 $(BANK_SPEF) $(BANK_VIEWS) &: $(BANK)/abstract.stamp
@@ -172,7 +172,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP)/place.stamp: $(TOP)/synth.v $(BANK_VIEWS) $(TOP_SETUP) $(addprefix $(TOP_FLOW)/,floorplan.tcl pdn.tcl scan.tcl channels.tcl place_repair.tcl) FORCE
+$(TOP)/place.stamp: $(TOP)/synth.v $(BANK_VIEWS) $(TOP_SETUP) $(addprefix $(TOP_FLOW)/,floorplan.tcl pdn.tcl scan.tcl channels.tcl place_repair.tcl spares.tcl) FORCE
 	$(stamp)
 
 $(TOP)/placed.odb: $(TOP)/place.stamp
@@ -239,8 +239,8 @@ $(TOP_SPEF) $(TOP_VIEWS) &: $(TOP)/abstract.stamp
 	  > $(TOP)/abstract/lef_antenna.log 2>&1 || { tail -20 $(TOP)/abstract/lef_antenna.log; exit 1; }
 
 # HAND-OFF
-# Each level's GDS, abstract, timing views, netlist and parasitics for each corner, and its
-# constraints for each mode, written out resolved so that they stand alone: one set for the
+# Each level's GDS, abstract, timing views, netlist and parasitics for each corner, its spare
+# cells, and its constraints for each mode, written out resolved so that they stand alone: one set for the
 # netlist, and one a corner for the timing view, with the reference pins turned into figures.
 # $(4), $(5) and $(6) are the slow, typical and fast Liberty.
 HANDOFF = build/handoff
@@ -252,6 +252,9 @@ define handoff_level
 	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	for corner in $(BANK_CORNERS); do [ ! -f $(3)/$(1)_$${corner}_early.lib ] || cp $(3)/$(1)_$${corner}_early.lib $(HANDOFF)/$(1)/; done
 	for corner in $(BANK_CORNERS); do cp $(3)/$(1)_$$corner.spef $(HANDOFF)/$(1)/; done
+	ODB=$(2)/6_final.odb OUT=$(HANDOFF)/$(1)/$(1)_spares.csv openroad -no_init -no_splash -exit flow/handoff/spares_report.tcl \
+	  > $(HANDOFF)/$(1)/spares.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/spares.log; exit 1; }
+	rm $(HANDOFF)/$(1)/spares.log
 	for mode in func shift; do \
 	  sdc=flow/$(1)/$(1).sdc; [ ! -f flow/$(1)/$(1)_$$mode.sdc ] || sdc="$$sdc flow/$(1)/$(1)_$$mode.sdc"; \
 	  for corner in $(BANK_CORNERS); do \
@@ -266,8 +269,8 @@ define handoff_level
 	done
 endef
 
-$(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds: $(BANK_VIEWS) $(BANK_SPEF) flow/handoff/constraints.tcl
+$(HANDOFF)/mlc_bank_lane/mlc_bank_lane.gds: $(BANK_VIEWS) $(BANK_SPEF) flow/handoff/constraints.tcl flow/handoff/spares_report.tcl
 	$(call handoff_level,mlc_bank_lane,$(BANK_RESULTS),$(BANK)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib,$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib)
 
-$(HANDOFF)/mlc_top/mlc_top.gds: $(TOP_VIEWS) $(TOP_SPEF) flow/handoff/constraints.tcl
+$(HANDOFF)/mlc_top/mlc_top.gds: $(TOP_VIEWS) $(TOP_SPEF) flow/handoff/constraints.tcl flow/handoff/spares_report.tcl
 	$(call handoff_level,mlc_top,$(TOP_RESULTS),$(TOP)/abstract,$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK)/abstract/mlc_bank_lane_slow.lib,$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(BANK)/abstract/mlc_bank_lane_typ.lib,$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK)/abstract/mlc_bank_lane_fast.lib)

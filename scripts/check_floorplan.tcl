@@ -194,6 +194,245 @@ if {$level eq "mlc_bank_lane"} {
   }
 }
 
+# SPARES
+# Spare cells are named spare_<module>_<kind>, with their tie cells spare_<module>_tie<n>.
+set spare_masters {
+  inv1 sg13g2_inv_1 inv4 sg13g2_inv_4 buf1 sg13g2_buf_1 buf4 sg13g2_buf_4
+  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1
+  xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1 dff sg13g2_sdfrbpq_1
+}
+set spare_kinds [dict keys $spare_masters]
+set spare_pattern "^spare_(.+)_([join $spare_kinds |]|tie\[0-9\]+)\$"
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set spares {}
+set modules {}
+set module_kinds {}
+set kind_counts {}
+set ties 0
+set odd_names {}
+set wrong_masters {}
+set unplaced {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp $spare_pattern $name -> module kind]} {
+    lappend odd_names $name
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match tie* $kind]} {
+    set want sg13g2_tielo
+    incr ties
+  } else {
+    set want [dict get $spare_masters $kind]
+    dict incr kind_counts $kind
+    dict set module_kinds $module $kind 1
+  }
+  if {$master ne $want} {
+    lappend wrong_masters "$name $master"
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced $name
+  }
+  lappend spares $inst
+  dict lappend modules $module $inst
+}
+
+# Module centres
+set full_centres {}
+set short {}
+puts "spare module  kinds  cells  centre x, y (um)"
+foreach module [lsort -dictionary [dict keys $modules]] {
+  set cells [dict get $modules $module]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $cells]}]
+  set y [expr {$sum_y / [llength $cells]}]
+  set kinds [expr {[dict exists $module_kinds $module] ? [dict keys [dict get $module_kinds $module]] : {}}]
+  if {[llength $kinds] == [llength $spare_kinds]} {
+    lappend full_centres [list $module $x $y]
+  } else {
+    set missing {}
+    foreach kind $spare_kinds {
+      if {$kind ni $kinds} {
+        lappend missing $kind
+      }
+    }
+    lappend short "$module without $missing"
+  }
+  puts [format "%-12s  %5d  %5d  %.1f, %.1f" $module [llength $kinds] [llength $cells] [um $x] [um $y]]
+}
+set counts {}
+foreach kind $spare_kinds {
+  lappend counts "$kind [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]"
+}
+puts "spare kinds: [join $counts {, }], ties $ties"
+
+verdict "spares" [expr {[llength $spares] > 0 && [llength $odd_names] == 0}] \
+  "[llength $spares] cells in [dict size $modules] modules, other names: [lrange $odd_names 0 5]"
+verdict "spare modules" [expr {[dict size $modules] > 0 && [llength $short] == 0}] \
+  "[llength $full_centres] of [dict size $modules] modules hold all [llength $spare_kinds] kinds, short: [lrange $short 0 5]"
+verdict "spare masters" [expr {[llength $wrong_masters] == 0}] "[llength $wrong_masters] on another master: [lrange $wrong_masters 0 5]"
+verdict "spares placed" [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced: [lrange $unplaced 0 5]"
+
+# Spare keep-outs
+set keepouts {}
+set keepouts_found 0
+if {$level eq "mlc_bank_lane"} {
+  # The capture rows are the three rows in front of the SRAM's data pins, past the keep-out.
+  set halo [expr {round(17.28 * [$block getDbUnitsPerMicron])}]  ;# SRAM keep-out, 36 sites
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach name [lsort [dict keys $macros]] {
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    set pin [$inst findITerm {A_DOUT[0]}]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    incr keepouts_found
+    lappend keepouts [list "keep-out of $name" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+      set edge_y [expr {[$box yMin] - $halo}]
+      set capture_ly [expr {$edge_y - 3 * $row_height}]
+      set capture_uy $edge_y
+    } else {
+      set capture_ly [expr {[$box yMax] + $halo}]
+      set capture_uy [expr {$capture_ly + 3 * $row_height}]
+    }
+    lappend keepouts [list "capture rows of $name" [$box xMin] $capture_ly [$box xMax] $capture_uy]
+  }
+} else {
+  if {[dict size $boxes] == 4} {
+    set north_y [[dict get $boxes 0] yMin]
+    set south_y [[dict get $boxes 2] yMax]
+    lappend keepouts [list "west channel" [[dict get $boxes 0] xMin] $south_y $west_x $north_y]
+    lappend keepouts [list "east channel" $east_x $south_y [[dict get $boxes 1] xMax] $north_y]
+    dict for {index box} $boxes {
+      lappend keepouts [list "partition u_bank_lane$index" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set keepouts_found 4
+  }
+}
+set misplaced {}
+foreach inst $spares {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout label lx ly ux uy
+    if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+      lappend misplaced "[$inst getName] in the $label"
+    }
+  }
+}
+verdict "spare keep-outs" [expr {$keepouts_found == 4 && [llength $misplaced] == 0}] \
+  "[llength $keepouts] keep-outs from $keepouts_found of 4 [expr {$level eq {mlc_top} ? {partitions} : {SRAMs}}], [llength $misplaced] spares inside: [lrange $misplaced 0 5]"
+
+# Spare distance
+if {[regexp -line {^export SPARE_DISTANCE = (\S+)} $settings -> distance]} {
+  set distance_from SETUP
+} elseif {[info exists ::env(SPARE_DISTANCE)]} {
+  set distance $::env(SPARE_DISTANCE)
+  set distance_from environment
+} else {
+  set distance ""
+}
+if {![string is double -strict $distance] || $distance <= 0} {
+  verdict "spare distance" 0 "SPARE_DISTANCE is not a distance in SETUP or the environment: '$distance'"
+} elseif {[llength $full_centres] == 0} {
+  verdict "spare distance" 0 "no full module to measure from"
+} else {
+  # Module centres go into bins of the distance, so a cell within reach of a module finds it in
+  # its own bin or the eight around it. A cell that does not is measured against every module.
+  set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach entry $full_centres {
+    lassign $entry module x y
+    dict lappend bins "[expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]" $entry
+  }
+  set near {}
+  set logic 0
+  set beyond 0
+  set farthest -1.0
+  set farthest_cell ""
+  set farthest_module ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[regexp {^sg13g2_(fill|decap|tiehi|tielo|antennanp)} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    lassign [centre $inst] x y
+    if {$level eq "mlc_top" && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set repeater 0
+      foreach keepout [lrange $keepouts 0 1] {
+        lassign $keepout label lx ly ux uy
+        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+          set repeater 1
+        }
+      }
+      if {$repeater} continue
+    }
+    incr logic
+    set bin_x [expr {int(floor($x / $reach))}]
+    set bin_y [expr {int(floor($y / $reach))}]
+    set key "$bin_x $bin_y"
+    if {![dict exists $near $key]} {
+      set candidates {}
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set around "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]"
+          if {[dict exists $bins $around]} {
+            lappend candidates {*}[dict get $bins $around]
+          }
+        }
+      }
+      dict set near $key $candidates
+    }
+    set best Inf
+    set best_module ""
+    foreach entry [dict get $near $key] {
+      lassign $entry module module_x module_y
+      set length [expr {hypot($x - $module_x, $y - $module_y)}]
+      if {$length < $best} {
+        set best $length
+        set best_module $module
+      }
+    }
+    if {$best > $reach} {
+      incr beyond
+      foreach entry $full_centres {
+        lassign $entry module module_x module_y
+        set length [expr {hypot($x - $module_x, $y - $module_y)}]
+        if {$length < $best} {
+          set best $length
+          set best_module $module
+        }
+      }
+    }
+    if {$best > $farthest} {
+      set farthest $best
+      set farthest_cell [$inst getName]
+      set farthest_module $best_module
+    }
+  }
+  verdict "spare distance" [expr {$logic > 0 && $beyond == 0}] [format \
+    "%d logic cells, %d farther than %g um (%s) from a full module, largest %.1f um from %s to module %s" \
+    $logic $beyond $distance $distance_from [um $farthest] $farthest_cell $farthest_module]
+}
+
 # SCAN CHAINS
 # Each chain runs from scan_in[i] to scan_out[i] through scan flops, buffers and partitions.
 # Repair buffers and hold-repair delay cells can sit between two links, so the search goes
@@ -256,9 +495,10 @@ proc clock_root {inst} {
   return none
 }
 
+# Spare flops stand off the chains, so they are left out of the count.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -279,7 +519,7 @@ foreach bterm [$block getBTerms] {
       set ends "scan_out\[$index\]"
       break
     }
-    if {$kind eq "flop"} {
+    if {$kind eq "flop" && ![string match spare_* [[[$net getFirstOutput] getInst] getName]]} {
       incr flops
       dict set domains $index [clock_root [[$net getFirstOutput] getInst]] 1
     }

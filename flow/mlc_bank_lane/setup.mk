@@ -26,8 +26,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/check.tcl
+# Every logic cell within this distance of a full spare module, straight-line (floorplan check)
+export SPARE_DISTANCE = 155
 
 # CLOCK TREE
 # Timing is repaired in post_cts.tcl, after the SDC has been read again against the built tree

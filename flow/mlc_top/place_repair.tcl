@@ -53,3 +53,6 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 95 -skip
 report_worst_slack -max -digits 3
 report_tns -digits 3
 move_off_partitions
+
+# SPARE MODULES
+source [file join [file dirname [info script]] spares.tcl]

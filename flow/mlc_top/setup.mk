@@ -30,6 +30,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/channels.tcl
+# Every logic cell within this distance of a full spare module, straight-line (floorplan check)
+export SPARE_DISTANCE = 155
 
 # CLOCK TREE
 # As in the partition, timing is repaired after the SDC is read again against the built tree.

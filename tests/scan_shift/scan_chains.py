@@ -442,25 +442,28 @@ def command_trace(arguments):
     # FLOPS OUTSIDE CHAINS
     stitched = len(members)
     total = count_scan_flops(tracer, arguments.top)
+    spare_flops = count_scan_flops(tracer, arguments.top, spares=True)
     shared = sum(chain["length"] for chain in chains) - stitched
     with open(arguments.output, "w") as handle:
         json.dump({"top": arguments.top, "chains": chains, "scan_flops": total, "stitched": stitched,
-                   "shared": shared}, handle, indent=1)
+                   "shared": shared, "spare_flops": spare_flops}, handle, indent=1)
     for chain in chains:
         blocks = ", ".join(f"{length} in {name}" for name, length in chain["blocks"])
         parts = f" ({chain['own']} own, {blocks})" if chain["blocks"] else ""
         print(f"{arguments.top} chain {chain['chain']:2d}: {chain['length']} flops{parts}, clock {','.join(chain['clocks'])}: {chain['error'] or 'ok'}")
-    print(f"{arguments.top}: {stitched} of {total} scan flops on chains, {shared} on two chains")
+    print(f"{arguments.top}: {stitched} of {total} scan flops on chains, {shared} on two chains, "
+          f"{spare_flops} spare flops off the chains")
     return 0
 
 
-def count_scan_flops(tracer, name):
+# Spare flops stay off the chains until a metal-only change puts one into service.
+def count_scan_flops(tracer, name, spares=False):
     level = tracer.level(name)
     total = 0
-    for cell, _ in level.instances.values():
+    for instance, (cell, _) in level.instances.items():
         if tracer.modules[cell].netlist:
-            total += count_scan_flops(tracer, cell)
-        elif level.is_scan_flop(cell):
+            total += count_scan_flops(tracer, cell, spares)
+        elif level.is_scan_flop(cell) and instance.startswith("spare_") == spares:
             total += 1
     return total
 
