@@ -59,5 +59,62 @@ source [file join [file dirname [info script]] .. .. scripts view_check.tcl]
 derate_view_checks $::env(VIEWS)/mlc_bank_lane_$corner.lib
 
 if {$corner eq "slow"} {
+  foreach name {TOP_STRAP_PITCH TOP_STRAP_BAND} {
+    if {![info exists ::env($name)]} {
+      error "$name is not set: the TopMetal2 obstruction needs the parent's strap bands"
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mlc_bank_lane_bare.lef
+
+  # TOPMETAL2 OBSTRUCTION
+  # The GDS holds TopMetal2 fill everywhere but the bands where the parent's straps cross, and
+  # the fill keeps 4.9 um clear of each band (flow/fill/fill.py). The abstract obstructs the same
+  # area, so that a parent whose straps leave the bands finds them on an obstruction.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set strap_pitch [expr {round($::env(TOP_STRAP_PITCH) * $dbu)}]
+  lassign $::env(TOP_STRAP_BAND) band_start band_height
+  set band_start [expr {round($band_start * $dbu)}]
+  set band_height [expr {round($band_height * $dbu)}]
+  set fill_clearance [expr {round(4.9 * $dbu)}]
+  if {$strap_pitch <= $band_height + 2 * $fill_clearance || $band_start < 0} {
+    error "strap bands from $::env(TOP_STRAP_BAND) um at a $::env(TOP_STRAP_PITCH) um pitch leave no fill between them"
+  }
+
+  # In the macro's own coordinates, from the die's lower left corner
+  set width [$die dx]
+  set height [$die dy]
+  set obstructions {}
+  set bottom 0
+  for {set band $band_start} {$band - $fill_clearance < $height} {incr band $strap_pitch} {
+    if {$band - $fill_clearance > $bottom} {
+      lappend obstructions [list 0 $bottom $width [expr {$band - $fill_clearance}]]
+    }
+    set bottom [expr {$band + $band_height + $fill_clearance}]
+  }
+  if {$bottom < $height} {
+    lappend obstructions [list 0 $bottom $width $height]
+  }
+
+  set stream [open $::env(VIEWS)/mlc_bank_lane_bare.lef]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set start [lsearch -exact $lines "  OBS"]
+  set end [lsearch -exact -start $start $lines "  END"]
+  if {$start < 0 || $end < 0} {
+    error "no OBS section in $::env(VIEWS)/mlc_bank_lane_bare.lef"
+  }
+  if {[lsearch -regexp [lrange $lines $start $end] {^\s*LAYER TopMetal2 ;}] >= 0} {
+    error "the partition has TopMetal2 shapes of its own, over the parent's strap bands"
+  }
+  set added [list "    LAYER TopMetal2 ;"]
+  foreach box $obstructions {
+    lappend added [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+  }
+  set lines [linsert $lines $end {*}$added]
+  set stream [open $::env(VIEWS)/mlc_bank_lane_bare.lef w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts "TopMetal2 obstructed in [llength $obstructions] rectangles outside the strap bands"
 }
