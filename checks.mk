@@ -51,7 +51,8 @@ early-top: build/mlc_top/synth.v
 # of them did.
 .PHONY: signoff signoff-bank signoff-top own-checks clock-report scan-shift four-state
 .PHONY: flat-timing ir-drop floorplan-top sram-loads bank-paths antenna-strict layout-checks timing-checks
-.PHONY: lef-antenna clock-offset budget-check view-check fill-timing fill-edges
+.PHONY: lef-antenna clock-offset budget-check view-check fill-timing fill-edges utilization
+.PHONY: spares-bad utilization-bad eco-diodes-bad
 
 signoff:
 	@status=0; \
@@ -70,7 +71,7 @@ signoff-top: handoff
 # The layout checks read only the build, so they run beside the top's sign-off run, one at a
 # time. The timing checks read the sign-off runs' netlists and parasitics, so they come after.
 own-checks: layout-checks timing-checks
-layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-top antenna-strict lef-antenna fill-timing fill-edges
+layout-checks: probe four-state scan-shift bank-paths ir-drop clock-report sram-loads floorplan-bank floorplan-top utilization antenna-strict lef-antenna fill-timing fill-edges
 timing-checks: flat-timing clock-offset budget-check view-check
 
 four-state:
@@ -138,6 +139,23 @@ sram-loads: $(BANK_SPEF)
 	  openroad -no_init -no_splash -exit scripts/sram_loads.tcl > $(BANK)/sram_loads_typ.log 2>&1 \
 	  || { tail -20 $(BANK)/sram_loads_typ.log; exit 1; }
 	grep -h -E "^(SRAM|u_sram|corner)" $(BANK)/sram_loads_slow.log $(BANK)/sram_loads_typ.log
+
+# The partition's utilization as the specification counts it (cells and macros over the core)
+# and over the core less the SRAMs and their keep-outs, at placement and after the ECO.
+utilization: $(BANK)/placed.odb $(BANK_RESULTS)/6_final.gds
+	ODB=$(BANK)/placed.odb LEVEL=mlc_bank_lane openroad -no_init -no_splash -exit scripts/utilization.tcl
+	ODB=$(BANK_RESULTS)/6_final.odb LEVEL=mlc_bank_lane openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+# BAD INPUTS
+# Each own check of the spares, the utilization and the diode stage on copies made bad.
+spares-bad: $(BANK)/placed.odb $(TOP_RESULTS)/6_final.gds
+	bash tests/floorplan/spares_bad.sh
+
+utilization-bad: $(BANK)/placed.odb
+	FLOW_HOME=$(FLOW_HOME) bash tests/utilization/utilization_bad.sh
+
+eco-diodes-bad: $(TOP_RESULTS)/6_final.gds
+	THREADS=4 bash tests/antenna/eco_diodes_bad.sh
 
 floorplan-top: $(TOP_RESULTS)/6_final.gds
 	LEVEL=mlc_top ODB=$(TOP_RESULTS)/6_final.odb SETUP=flow/mlc_top/setup.mk \
