@@ -99,11 +99,20 @@ if {[llength $wanted]} {
 }
 
 # CHECK
+# The router's report exists only when diodes were routed, so the whole database is checked
+# again here, and a missing report fails the stage.
 set antennas [check_antennas]
+set check_report $::env(REPORTS)/diodes_check_drc.rpt
+file delete $check_report
+drt::check_drc -output_file $check_report
+if {![file exists $check_report]} {
+  puts "ERROR: the routing check wrote no $check_report"
+  exit 1
+}
 set drc 0
-if {[file exists $::env(REPORTS)/diodes_drc.rpt]} {
-  set f [open $::env(REPORTS)/diodes_drc.rpt]
-  set drc [regexp -all -line {^\s*violation type:} [read $f]]
+foreach report [glob -nocomplain $::env(REPORTS)/diodes_drc.rpt $check_report] {
+  set f [open $report]
+  incr drc [regexp -all -line {^\s*violation type:} [read $f]]
   close $f
 }
 check_placement
