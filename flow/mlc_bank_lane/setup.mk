@@ -48,6 +48,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/lib/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lib/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The global-route estimate lacks the slow corner's 12% and the coupling of crowded Metal4 and
+# Metal5 runs, which put routed slews up to 45% higher, so the repair after global routing works
+# to three quarters of the slew and capacitance limits.
+do-5_1_grt: export SLEW_MARGIN = 25
+do-5_1_grt: export CAP_MARGIN = 25
 
 # The fill step follows detailed routing, so it places fill only. Decap cells, where wanted,
 # go in ahead of detailed routing.
