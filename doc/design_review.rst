@@ -2,12 +2,13 @@
 Lacombe-MLC design review
 =========================
 
-The architecture was reviewed before any design work by engineers who had no
-part in it and were given only the requirements and the architecture. They
-worked concrete cases through it step by step, recomputed its budgets, and
-reported only faults that they could show with a failing case. The
-architecture was then fixed, and the Specification gives it as fixed. Bench runs
-are named by their plusargs and physical runs by name.
+The architecture was reviewed before any design work, from the requirements and
+the architecture alone. Concrete cases were worked through it step by step and
+its budgets recomputed, and only faults that could be shown with a failing
+case were reported. The architecture was then fixed, and the Specification
+gives it as fixed. Later reviews read the hand-off of a release in the same
+way, as a chip team taking the block would. Bench runs are named by their
+plusargs and physical runs by their run record.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,104 @@ way, found four more faults.
        stated in full in the Specification (Data organization, East order) and
        followed by the model and the sequencer.
      - ``test=workload``
+
+Two reviews of released hand-offs followed, of release 1.1 (H1 to H5) and of
+release 1.4 (H6 to H11). They read the README, the run records, the
+integration notes, the constraints and the views, ran no flow, and reported
+each fault with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Closed by
+   * - H1
+     - Neither level had metal fill, the kit's extra DRC rules and density
+       were never run, and both abstracts obstructed every layer over the
+       whole outline, so a chip could neither fill inside the block nor know
+       that its GDS meets the extra rules.
+     - serious
+     - Both levels are filled by the kit's rules, keeping 10 um from the
+       partition outline, and signed off with the extra rules and density.
+       The closing ECO repairs and checks on an extraction that holds the
+       fill, and the fill timing bound is checked with fill as grounded
+       shapes.
+     - run records 17 (deck and density), 18 (fill at the edges) and 21
+       (fill timing bound)
+   * - H2
+     - Neither abstract carried antenna data, so a 2 mm chip net on Metal3
+       into an input of ``mlc_top`` passed a LEF-based antenna check.
+     - serious
+     - Gate, diffusion and partial metal areas per pin and layer in both
+       abstracts, written from the final database and read back.
+     - run record 17
+   * - H3
+     - The partition budgets assumed no clock offset and minimum delays of
+       0, and the offset was a placement estimate, not a mean-to-mean figure.
+     - serious
+     - The offset is measured mean to mean on the routed top, the budgets
+       are derived from the top's paths in flat timing, and every port and
+       position is checked against them.
+     - run records 17 and 20
+   * - H4
+     - The parent of ``mlc_top`` was not told where its budgets count from,
+       and the hand-off SDC named an internal register pin.
+     - serious
+     - The top's insertion delay per clock and corner is published in the
+       interface, and the hand-off constraints stand with the Liberty views.
+     - run record 17
+   * - H5
+     - The Liberty views had never been read back against flat timing.
+     - serious
+     - Each corner's view is compared with the netlist timing at every port
+       and for the clock tree path (view check).
+     - run record 17
+   * - H6
+     - Release 1.4 came from a build copied through three runs, so a missing
+       stage input would stay hidden, and its GDS failed the strict antenna
+       deck.
+     - serious
+     - Release 1.5 comes from one ``make signoff`` of one commit on an empty
+       build folder, with ``--release`` on that build.
+     - run record 23
+   * - H7
+     - The top's tree reached the partition ``clk`` pins 0.13 to 0.17 ns
+       earlier in run 21 than in run 20 for no known cause, 4 ps inside the
+       offset tolerance.
+     - serious
+     - Cause found and the partition clock target set by design, with
+       0.05 ns to the tolerance at every position and corner.
+     - run record 23
+   * - H8
+     - Neither level had spare cells, so a functional change after hand-off
+       would need new base layers.
+     - serious
+     - Spare modules on a grid over each level's logic area, inputs tied,
+       checked by the floorplan check and listed in the hand-off.
+     - run record 23
+   * - H9
+     - The partition's GDS held TopMetal2 fill that its abstract did not
+       declare, so a parent with another strap pitch could short its straps
+       to the fill.
+     - serious
+     - TopMetal2 is declared in the partition abstract (integration notes,
+       TopMetal2).
+     - run record 23
+   * - H10
+     - The README showed no utilization, and no own script measured it.
+     - minor
+     - An own script measures utilization at placement and after the ECO,
+       both ways, and the README gives it.
+     - run record 23
+   * - H11
+     - The diode stage's failure path had never failed, the top's shift-mode
+       setup at ``rst_n`` sat 6 ps inside the view check's bound with no
+       stated cause, and the partition entered its ECO with 36 slew misses.
+     - minor
+     - The diode stage is seen to fail on a bad input, the ``rst_n`` margin's
+       cause is stated, and a slew margin at global route was tried.
+     - run record 23

@@ -106,7 +106,9 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/bank_paths.sh` | every register stage of the read and write path of each of the 16 banks, flat, with routed wire length, setup at slow and hold at fast; the read must take the same stages for every bank | `--fault missing-register` (exit 2, no register matched, on run 09's databases) |
 | `scripts/ir_drop.sh` | static IR of each level against its share, the partition fed at the top's TopMetal2 crossings | `--fault source`, `--share 0.01` |
 | `scripts/sram_loads.tcl` (`make sram-loads`) | load of all 256 `A_DOUT` pins at the slow and typical corners against 64 fF | `LIMIT_FF=10` (23 of 256 pins over, run 08) |
-| `scripts/check_floorplan.tcl` | settings, supply layers, pin sides, orientations, spine, channel widths and contents, scan chains and their clocks | in run 07, the final top before the spine was restated and before its chain search passed hold-repair delay cells (3 failures) |
+| `scripts/check_floorplan.tcl` | settings, supply layers, pin sides, orientations, spine, channel widths and contents, scan chains and their clocks; spare modules (all 14 kinds in each, none in a keep-out, capture row, channel or over a partition, every logic cell within `SPARE_DISTANCE` of a full module) | in run 07, the final top before the spine was restated and before its chain search passed hold-repair delay cells (3 failures); `tests/floorplan/spares_bad.sh` (a spare in a halo, a capture row, a channel and over a partition, an unplaced spare, a module short of a kind, a module removed) |
+| `scripts/utilization.tcl` (`make utilization`) | the partition's utilization at placement and after the ECO, as cells and macros over the core and as cells over the core less the SRAMs and their keep-outs | `tests/utilization/utilization_bad.sh` (no SRAMs, an unplaced cell, no keep-outs, no core, no standard cells) |
+| `flow/handoff/spares_report.tcl` | every spare of a level's final database, placed, listed for the hand-off | a top database without spares, and one with a spare unplaced |
 | `scripts/antenna_strict.sh` (`make antenna-strict`) | the kit's antenna deck with a diode counted only where the layers up to it join it, on the top's merged GDS | `tests/antenna/bad_input.sh` (a gate whose diode only Metal2 reaches: 7 items, Ant.b_Metal1 first) |
 | `scripts/clock_report.tcl` | the partition's insertion delay and skew per corner, and each SRAM clock's lead | (a report; no limit) |
 | `scripts/clock_offset.sh` | mean, earliest and latest register clock arrival of the top and of each partition position, and the offset of each partition's mean against the top's, in flat timing at slow and fast | `--fault missing-spef` |
@@ -116,6 +118,7 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/fill_edges.py` | the top's own metal inside each partition outline against the partition's fill on the merged GDS: overlaps and spacing under 0.42 um | run 17's top GDS (750 items) |
 | `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
 | `scripts/stage_table.py` | worst setup and hold of each level at each stage of a build, placement to the last ECO round | `--bad-input` (a build without the partition's ECO log) |
+| `flow/mlc_top/eco_diodes.tcl` | after the diodes of the top's final stage, antennas and routing violations on the whole database | `tests/antenna/eco_diodes_bad.sh` (a diode taken off a net that the stage does not touch: antenna nets 1) |
 | `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round on a miss with it | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
 
 ## Closed and open
