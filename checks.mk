@@ -164,7 +164,18 @@ floorplan-top: $(TOP_RESULTS)/6_final.gds
 # PICTURES
 # The layout pictures in runs/ are drawn from each level's GDS before fill, the top's with the
 # partitions and their SRAMs merged in, since fill would cover every wire.
+# The placement pictures come from each level's placed database, written out as DEF, with the
+# cells as outlines.
 .PHONY: pictures
-pictures: $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+pictures: $(BANK)/placed.odb $(TOP)/placed.odb $(BANK_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	for level in mlc_bank_lane mlc_top; do \
+	  echo "read_db build/$$level/placed.odb; write_def build/$$level/placed.def" > build/$$level/placed_def.tcl; \
+	  openroad -no_init -no_splash -exit build/$$level/placed_def.tcl > build/$$level/placed_def.log 2>&1 \
+	    || { tail -20 build/$$level/placed_def.log; exit 1; }; \
+	done
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BANK)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd png=runs/mlc_bank_lane_placed.png
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP)/placed.def -rd lefs="$(PICTURE_LEFS) $(BANK)/abstract/mlc_bank_lane.lef" -rd png=runs/mlc_top_placed.png
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(BANK_RESULTS)/6_unfilled.gds -rd png=runs/mlc_bank_lane_routed.png
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(TOP_RESULTS)/6_unfilled.gds -rd png=runs/mlc_top_routed.png
