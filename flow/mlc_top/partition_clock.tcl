@@ -1,8 +1,8 @@
 # PARTITION CLOCK ARRIVAL
 # The tree builder reads each partition's insertion delay from its timing view and clocks the
-# partition's pin that much earlier. This hook then shortens the branch's long wires, sets the
-# branch against the top registers and reports each pin's arrival plus the partition registers'
-# mean insertion, written beside each view, against the top registers' mean.
+# partition's pin that much earlier. This hook then shortens the branch's long wires and reports
+# each pin's arrival plus the partition registers' mean insertion, written beside each view,
+# against the top registers' mean.
 proc mean_insertion {library} {
   set file [file rootname $library].insertion
   if {![file readable $file]} {
@@ -19,11 +19,11 @@ set insertion [dict create \
   fast [mean_insertion [lindex $::env(ADDITIONAL_FAST_LIBS) 0]]]
 
 # ROUTED ALLOWANCE
-# The placement estimate times every clock wire as Metal2, and flat timing reads the partition's
-# registers later after its pin than the view's mean insertion does. Routed offsets came out
-# this much from the estimate at each corner (run 20: +0.010 and -0.063 ns), so the branch is
-# set on the estimate plus these.
-set allowance [dict create slow 0.010 fast -0.063]
+# The placement estimate times every clock wire as Metal2, while the router lays much of the
+# repeated branch on Metal3 to Metal5. On a routed trial of this step the flat offsets came out
+# this much from the estimate, as a mean of the four positions (slow -0.026 to -0.117 ns, fast
+# -0.091 to -0.144 ns). The report adds them to give the routed offset to expect.
+set allowance [dict create slow -0.073 fast -0.119]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -135,98 +135,11 @@ foreach name $branch {
 }
 puts "partition clock branch: $repeater_count repeaters"
 
-# {corner {partition offset}}: routed offsets as the estimate and the allowance foresee them.
-proc predicted_offsets {partitions insertion allowance} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk] clock_name registers top_means
-  set found {}
-  foreach partition $partitions {
-    set vertex [lindex [[get_pins $partition/clk] vertices] 0]
-    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise 1] clk] {
-      set registers_at [expr {[sta::time_sta_ui $time] + [dict get $insertion $corner]}]
-      set offset [expr {$registers_at - [sta::time_sta_ui [dict get $top_means $corner]] + [dict get $allowance $corner]}]
-      dict set found $corner $partition $offset
-    }
-  }
-  return $found
-}
-
-# Slow and fast offsets equal and opposite give each corner the same room to the tolerance.
-proc imbalance {offsets} {
-  set sum 0.0
-  set count 0
-  dict for {corner by_partition} $offsets {
-    dict for {partition offset} $by_partition {
-      set sum [expr {$sum + $offset}]
-      incr count
-    }
-  }
-  return [expr {2.0 * $sum / $count}]
-}
-
-# BRANCH DELAY
-# When the slow and fast offsets sum above zero, the partitions are late and a buffer goes ahead
-# of the top registers' tree. Below zero, it goes ahead of the branch. The tree builder
-# ignores clock latency set on pins, so the delay has to be a cell. Each size of the buffer is
-# timed in place, and the best one stays while it improves the balance.
-set branch [branch_pins $partitions]
-set branch_root ""
-foreach name $branch {
-  set driver [net_driver [[$block findITerm $name] getNet]]
-  if {$driver ne "" && [lsearch -exact $branch [[clock_input [$driver getInst]] getName /]] < 0} {
-    set branch_root [$block findITerm $name]
-  }
-}
-if {$branch_root eq ""} {
-  error "no root found for the partition clock branch"
-}
-set top_root ""
-foreach load [[$branch_root getNet] getITerms] {
-  if {[$load isInputSignal] && ![is_diode $load] && [$load getName /] ne [$branch_root getName /]} {
-    set top_root $load
-  }
-}
-puts "partition clock branch root [$branch_root getName /], top tree root [expr {$top_root eq "" ? "none" : [$top_root getName /]}]"
-
-set candidates {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set delay_count 0
-set balance [imbalance [predicted_offsets $partitions $insertion $allowance]]
-for {set added 0} {$added < 3 && abs($balance) > 0.02} {incr added} {
-  set target [expr {$balance > 0 ? $top_root : $branch_root}]
-  if {$target eq ""} break
-  lassign [location $target] x y
-  set target_name [$target getName /]
-  set delay [clock_buffer [lindex $candidates 0] partition_clock_delay[expr {$delay_count + 1}] \
-    [list [sta::find_pin $target_name]] $x $y]
-  set best ""
-  set best_balance $balance
-  foreach cell $candidates {
-    replace_cell [get_cells [$delay getName]] $cell
-    set trial_balance [imbalance [predicted_offsets $partitions $insertion $allowance]]
-    if {abs($trial_balance) < abs($best_balance) - 0.005} {
-      set best $cell
-      set best_balance $trial_balance
-    }
-  }
-  # No size helps, so the buffer comes out again and its load returns to the net ahead of it.
-  if {$best eq ""} {
-    set input_net [[$delay findITerm A] getNet]
-    set output_net [[$delay findITerm X] getNet]
-    $target disconnect
-    $target connect $input_net
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output_net
-    break
-  }
-  replace_cell [get_cells [$delay getName]] $best
-  incr delay_count
-  puts [format "partition clock delay %s: %s ahead of %s, imbalance %+.3f to %+.3f ns" [$delay getName] $best \
-    $target_name $balance $best_balance]
-  set balance $best_balance
-}
-puts [format "partition clock branch: %d delay buffers, imbalance %+.3f ns" $delay_count $balance]
-
 # REPORT
+# The step fails where the routed offset to expect leaves less than 0.05 ns to the 0.174 ns
+# tolerance.
+set offset_limit 0.124
+set misses {}
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] clock_name registers top_means
 foreach partition $partitions {
@@ -236,8 +149,14 @@ foreach partition $partitions {
     set registers_at [expr {$pin_arrival + [dict get $insertion $corner]}]
     set top_mean [sta::time_sta_ui [dict get $top_means $corner]]
     set offset [expr {$registers_at - $top_mean}]
+    set routed [expr {$offset + [dict get $allowance $corner]}]
     puts [format "%s clk corner %s: pin %.3f ns, mean insertion %.3f ns, registers %.3f ns, top registers %.3f ns, offset %+.3f ns, routed %+.3f ns" \
-      $partition $corner $pin_arrival [dict get $insertion $corner] $registers_at $top_mean $offset \
-      [expr {$offset + [dict get $allowance $corner]}]]
+      $partition $corner $pin_arrival [dict get $insertion $corner] $registers_at $top_mean $offset $routed]
+    if {abs($routed) > $offset_limit} {
+      lappend misses "$partition $corner"
+    }
   }
+}
+if {[llength $misses]} {
+  error "partition clock offset expected over $offset_limit ns after routing at [join $misses {, }]"
 }
