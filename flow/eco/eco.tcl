@@ -108,7 +108,35 @@ proc check_round {label} {
   set electrical [sta::redirect_string_end]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  set fanout_with_diodes [sta::max_fanout_violation_count]
+
+  # Sign-off counts an antenna diode as capacitance and not as fanout, so a pin over the limit
+  # only through diodes is not a miss. The global router's antenna repair put five on one clock
+  # net of the partition, which no repair here may change. The report leaves a slack of -1 blank.
+  set fanout 0
+  set parsed 0
+  foreach {line name limit} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s+(?:-?\d+\s+)?\(VIOLATED\)$} $electrical] {
+    incr parsed
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "fanout check: no pin $name in the design"
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    set loads [llength [[$driver getNet] getBTerms]]
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr fanout
+    } else {
+      puts "  fanout of $name is $loads without its diodes, within $limit"
+    }
+  }
+  if {$parsed != $fanout_with_diodes} {
+    error "fanout check: read $parsed fanout violators of $fanout_with_diodes in the report"
+  }
   set clock_pins 0
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] > $clock_pin_limit} {
