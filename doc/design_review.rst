@@ -223,7 +223,7 @@ each fault with a failing case.
      - serious
      - Release 1.5 comes from one ``make signoff`` of one commit on an empty
        build folder, with ``--release`` on that build.
-     - run record 23
+     - open: run 24, from an empty build, stopped in the partition's ECO
    * - H7
      - The top's tree reached the partition ``clk`` pins 0.13 to 0.17 ns
        earlier in run 21 than in run 20 for no known cause, 4 ps inside the
@@ -231,14 +231,14 @@ each fault with a failing case.
      - serious
      - Cause found and the partition clock target set by design, with
        0.05 ns to the tolerance at every position and corner.
-     - run record 23
+     - open: cause in run record 24, fix not yet routed in a full build
    * - H8
      - Neither level had spare cells, so a functional change after hand-off
        would need new base layers.
      - serious
      - Spare modules on a grid over each level's logic area, inputs tied,
        checked by the floorplan check and listed in the hand-off.
-     - run record 23
+     - open: placed in run record 24, not yet built to the hand-off
    * - H9
      - The partition's GDS held TopMetal2 fill that its abstract did not
        declare, so a parent with another strap pitch could short its straps
@@ -246,13 +246,13 @@ each fault with a failing case.
      - serious
      - TopMetal2 is declared in the partition abstract (integration notes,
        TopMetal2).
-     - run record 23
+     - open: shown on run 22's partition, not yet built
    * - H10
      - The README showed no utilization, and no own script measured it.
      - minor
      - An own script measures utilization at placement and after the ECO,
        both ways, and the README gives it.
-     - run record 23
+     - run records 21 and 22 (figures), 24
    * - H11
      - The diode stage's failure path had never failed, the top's shift-mode
        setup at ``rst_n`` sat 6 ps inside the view check's bound with no
@@ -260,4 +260,4 @@ each fault with a failing case.
      - minor
      - The diode stage is seen to fail on a bad input, the ``rst_n`` margin's
        cause is stated, and a slew margin at global route was tried.
-     - run record 23
+     - run record 24

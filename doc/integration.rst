@@ -34,7 +34,9 @@ put in place (``flow/handoff/lef_antenna.tcl``).
      - 290 on the east edge (187 inputs including ``clk``, 103 outputs), Metal3, centred on
        the logic band, bus by bus, ``clk`` in the middle of the row
    * - Obstructions
-     - Metal1 to Metal5 and TopMetal1, each over the whole outline
+     - Metal1 to Metal5 and TopMetal1, each over the whole outline; TopMetal2 over the whole
+       outline except the strap bands below, each widened by the 4.9 um that the fill keeps
+       clear of it
    * - Antenna data
      - on every signal pin: ``ANTENNAGATEAREA`` (the gate area that the pin's net reaches inside,
        187 inputs), ``ANTENNADIFFAREA`` (drivers and diodes on the net, 103 outputs and the inputs
@@ -44,7 +46,16 @@ put in place (``flow/handoff/lef_antenna.tcl``).
        north to south over the whole outline
    * - Free for the parent
      - TopMetal2, in one 26 um band a 78.48 um pitch (Fill and density); the rest of TopMetal2
-       holds the partition's fill, in its GDS only
+       holds the partition's fill and is obstructed in the abstract
+
+The partition keeps its TopMetal2 fill, and its abstract obstructs TopMetal2 everywhere but
+the strap bands. TopMetal2 cannot be left empty for the parent, because the kit's density deck
+asks for at least 25% TopMetal2 in the partition's own GDS (rule TM2.c), which the fill gives
+(27.6% in run 22). A parent whose straps leave the bands therefore meets the obstruction in its
+own floorplan instead of shorting them to the fill, which only DRC of the merged GDS would show.
+The top's grid with the obstructing abstract is the same as without it, shape for shape, with
+all 160 crossings of its TopMetal2 straps over the partitions inside the bands. A parent with
+another strap pitch was not tried.
 
 The parent joins the supply pins by vias where its TopMetal2 straps cross them. ``mlc_top``
 runs pairs of TopMetal2 straps of 10.0 um at a 78.48 um pitch east to west over the whole die,
@@ -450,6 +461,59 @@ then on to ``A_DIN`` and ``A_ADDR``). Over every position and bank its least set
 and its least hold 0.217 ns.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells for a later metal-only change, in modules on a grid over each
+level's logic area. A module holds one cell of each of 14 kinds, named
+``spare_<module>_<kind>`` (the module is ``r<row>c<column>`` of the grid), and four
+``sg13g2_tielo`` cells named ``spare_<module>_tie<n>``. The modules go in after placement's
+setup repair and before legalization (``flow/lib/spares.tcl``, with
+``flow/mlc_bank_lane/spares.tcl`` and ``flow/mlc_top/spares.tcl`` finding each level's area by
+query). Every input is tied low, at most eight pins to a tie cell, and every output is open.
+The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair removes, sizes
+or buffers them. The flop is left free, because the tree builder stops on a ``dont_touch``
+sink, and its ``CLK`` is on ``clk``, so the tree clocks it as an ordinary sink and an added
+register is already clocked and balanced. Its ``RESET_B`` is tied low, so it sits in reset.
+
+.. list-table:: Spare module
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Cell
+   * - inverters
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+   * - buffers
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+   * - gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``, the design's register (scan, asynchronous active-low reset)
+   * - ties
+     - four ``sg13g2_tielo`` for the 29 tied inputs
+
+The count, pitch and distance of each level are in the Specification (Floorplan). The
+floorplan check (``scripts/check_floorplan.tcl``) counts the modules, fails on a module short of
+a kind, on a spare in a keep-out, a capture-register row, a channel or over a partition, and
+on any logic cell farther than 155 um in a straight line from a full module. The hand-off lists
+every spare with its cell, module and placement origin in ``LEVEL_spares.csv``, written from the
+final database (``flow/handoff/spares_report.tcl``).
+
+A metal-only change takes the nearest modules' cells from that list. The ``dont_touch`` flags
+are lifted from the gates and tie nets that the change uses, each needed input is cut from its
+tie net and joined to the new logic, and each used output is joined to its loads. Inputs that
+the change does not need stay tied. A spare flop's ``RESET_B`` moves from the tie to the reset
+net of the registers around it. An added flop joins the nearest scan chain by metal too. Its
+``SCE`` goes to the scan-enable net, its ``SCD`` takes the ``Q`` of the chain element before it,
+and the next element's ``SCD`` moves to the spare's ``Q``. The chain then grows by one flop, and
+the scan-shift test's expected length for that chain must follow. Until then, spare flops are
+off the chains, and the scan-shift trace counts them apart. Sign-off's ``[frozen]`` table with
+``base_layers`` then checks that the change left every cell and its place as they were.
+
+
 Scan and test
 =============
 
@@ -852,7 +916,19 @@ With the hand-off constraints rebuilt at that commit:
 The top reads its early views as the minimum library here (Early views, below). In run 18,
 before them, the top's hold at ``hrdata[7]`` lay 5.789 ns (slow) and 2.074 ns (fast) apart,
 over the bounds. In the ``shift`` mode of run 21 the top's setup at ``rst_n`` lies +2.830 ns
-apart at slow and +1.286 ns at fast, within 6 and 12 ps of the bounds.
+apart at slow and +1.286 ns at fast, within 6 and 12 ps of the bounds. The cause is the port's
+only constraint in that mode, ``set_max_delay -ignore_clock_latency 40`` on ``rst_n``, which
+reaches ``u_merge`` registers' ``RESET_B`` through the reset synchronizer's test bypass. In the
+netlist the required time is then 40 ns less the recovery time (0.333 ns at slow), with no
+credit for the clock tree. The view's recovery arc on ``rst_n`` (2.025 ns at slow) holds the
+capture register's clock arrival (2.839 ns), which the exception cannot remove, so the view
+reads 2.839 ns better less 9 ps of port driver counted twice. That the difference falls inside
+the bound is a coincidence: the bound allows for the reference register's distance from the
+mean, and ``rst_n`` has no reference register. A parent that times ``rst_n`` in shift mode by
+the same exception on the view is therefore 2.8 ns optimistic at slow (1.3 ns at fast). Taking
+the arc's clock arrival out of the check would read the ``func`` mode 4.4 ns pessimistic at the
+same port, where ``test_mode`` at 0 keeps ``rst_n`` at the synchronizer, so the view and the
+check are left as they are and the shift-mode ``rst_n`` path is to be timed on the netlist.
 
 The partition's remaining differences are smaller than the delay of the clock port's driver
 (0.27 ns on the mean at slow), which the netlist's constraints model and the view leaves to the

@@ -961,6 +961,38 @@ The farthest SRAM address pins are those of the west macros, about 390 um from
 the macro's west end. From the port registers at the east edge that is about
 1,220 um along the band and 400 um across it, about 1,630 um in all.
 
+Spare cells in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition carries spare cells for metal-only changes of up to about 100
+gates and 8 flip-flops, in modules of 14 cells on a grid of 7 columns and 6
+rows over the logic band. Each module stands at the centre of its grid cell.
+No module reaches into an SRAM keep-out or into the three capture-register rows
+in front of each SRAM. The mix of a module and the use of the spares are given
+in the integration notes (Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Partition
+   * - Mix per module
+     - two inverters and two buffers (sizes 1 and 4), nand2, nor2, and2, or2,
+       xor2, xnor2, mux2, a21oi, o21ai, and one scan flip-flop with
+       asynchronous reset, with 4 tie cells
+   * - Modules and spare cells
+     - 42, so 588 spare cells (1.37% of the 43,041 cells as placed), and 168
+       tie cells
+   * - Pitch
+     - 231.57 x 196.32 um
+   * - Distance from any point of the band to a module centre
+     - at most 151.8 um; the floorplan check holds every logic cell within
+       155 um of a full module
+   * - Area
+     - 9,602 um2 with the tie cells, which adds 0.37% of the core to the
+       utilization
+
 Top
 ---
 
@@ -1020,7 +1052,8 @@ Power
      - straps, which are the partition's power pins
      - none outside the partitions
    * - TopMetal2
-     - none
+     - fill only, clear of the top's strap bands, and obstructed there in the
+       abstract
      - straps over the whole die, joined to the partitions' TopMetal1 pins by
        vias only
 

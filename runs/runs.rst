@@ -359,3 +359,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router), clean (sign-off drc, 862 rules and density); strict antenna deck 0 items
      - 362,670 (sign-off cell_area_um2)
+   * - 23
+     - 4963bd9
+     - mlc_bank_lane
+     - from an empty build; stopped in the closing ECO when a routed trial of the top's new tree step left 6 ps to the offset tolerance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 24
+     - 139dc19
+     - mlc_bank_lane
+     - from an empty build with spares and a 25% slew margin at global route; stopped in ECO round 3 on a clock-net fanout miss through antenna diodes, which sign-off does not count
+     - +0.449 (extracted, ECO round 2)
+     - 0
+     - +0.070
+     - 0
+     - 0 (router)
+     - 

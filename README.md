@@ -10,17 +10,19 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: signed off, with one own check open.** Run 21 (commit 7ef167d, run record
-`runs/21_closing_run.rst`) ran one `make signoff` at 10 threads on a copy of run 20's build:
-the partition from its closing ECO, which now repairs and checks on an extraction that holds
-the metal fill, and the top from placement. The sign-off command ran whole at each level, with
-the kit's extra DRC rules and its density deck on the filled layouts: `SIGNOFF PASS
-mlc_bank_lane` (29 items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release`
-passed at both levels on that build (release 1.4, Release). The fill timing bound now passes at
-both levels. One own check fails: the strict reading of the kit's antenna deck finds 20 items at
-two of the top ECO's hold buffers (Closed and open); a stage after the ECO that corrects it
-(commit 4cbcdf0) passes it in run 22, which is not released. Figures come from run 21 unless a row
-names another run.
+**Status: release 1.4 is signed off, with one own check open; the flow for release 1.5 is in
+place and not yet built.** Release 1.4 (run 21, commit 7ef167d, run record
+`runs/21_closing_run.rst`) passed the sign-off command whole at both levels, with the kit's
+extra DRC rules and its density deck on the filled layouts: `SIGNOFF PASS mlc_bank_lane` (29
+items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release` at both levels. Its
+top GDS fails the strict reading of the kit's antenna deck with 20 items, which run 22 corrected
+but did not release. Since then the flow adds spare cells at both levels, the partition's
+TopMetal2 obstruction, a slew margin at the partition's global route, repeaters on the top's
+partition clock branch, and a utilization script. Run 24 (commit 139dc19, run record
+`runs/24_clean_run.rst`), from an empty build folder, was stopped in the partition's closing
+ECO on a check of the ECO's own that counted antenna diodes as fanout, which sign-off does not;
+that check is corrected since. No build of the present flow has reached sign-off. Figures come
+from run 21 unless a row names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -45,6 +47,7 @@ specification (Floorplan, Margins).
 | Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 18 |
 | SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.69 to 0.80 ns slow, 0.31 to 0.35 ns fast | `make clock-report`, 18 |
 | SRAM output load (`A_DOUT`) | 64 fF | worst 13.4 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 18 |
+| Partition utilization, cells and macros over the core | 52% | 51.85% placed, 56.33% after the ECO; cells over the core less SRAMs and keep-outs 38.77% and 44.84% | `scripts/utilization.tcl`, 22 (run 21 the same) |
 | Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 18 |
 | Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 18 |
 | Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 18 |
@@ -119,7 +122,7 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
 | `scripts/stage_table.py` | worst setup and hold of each level at each stage of a build, placement to the last ECO round | `--bad-input` (a build without the partition's ECO log) |
 | `flow/mlc_top/eco_diodes.tcl` | after the diodes of the top's final stage, antennas and routing violations on the whole database | `tests/antenna/eco_diodes_bad.sh` (a diode taken off a net that the stage does not touch: antenna nets 1) |
-| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round on a miss with it | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
+| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round on a miss with it; fanout counts no antenna diode, as sign-off counts it, and the check fails on a violator line it cannot read | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
 
 ## Closed and open
 
@@ -145,28 +148,43 @@ Closed in run 21 (run record `runs/21_closing_run.rst`):
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the lock check in a clone.
 
+Done since release 1.4, not yet built to sign-off (run record `runs/24_clean_run.rst`):
+
+- Spare cells at both levels, 14-cell modules on a grid over each level's logic area, checked
+  by the floorplan check (`tests/floorplan/spares_bad.sh` shows each fault failing) and listed
+  in the hand-off (integration notes, Spare cells). Run 24 placed the partition's: 42 modules,
+  588 spare cells (1.37%), every logic cell within 152.8 um of a full module.
+- The cause of the partition clock offset's move between runs 20 and 21: the detailed router
+  laid the 920 um trunk to the four partitions mostly on Metal2 in run 20 and mostly on Metal4
+  in run 21, from the same global routes, which put the partition pins 0.13 ns earlier at slow.
+  The top's tree step now puts repeaters on that branch and fails where the offset to expect
+  after routing leaves less than 0.05 ns to the tolerance (integration notes, Clocking at the
+  boundary).
+- The partition's abstract obstructs TopMetal2 outside the top's strap bands, since the kit's
+  density rule keeps TopMetal2 fill in the partition (integration notes, Partition abstract).
+- A 25% slew and capacitance margin at the partition's global route: run 24's partition entered
+  its ECO with 1 slew miss (run 22: 36) and +0.229 ns setup (run 22: -0.059 ns), and its first
+  ECO round changed 402 cells (run 22: 457).
+- The cause of the top's shift-mode `rst_n` margin is stated (integration notes, Timing views).
+- The diode stage is seen to fail, and the utilization script is in the layout checks.
+
 Open:
 
+- Release 1.5 from one clean `make signoff`, with `--release` at both levels, has not been
+  made. Run 24 stopped in the partition's ECO on a fanout check of the ECO's own, corrected
+  since. The spares, the new clock branch, the TopMetal2 obstruction and the slew margin are
+  therefore not yet signed off, and the routed offset of the new tree is known only from a
+  trial (run record 24).
 - Release 1.4's top GDS (run 21) fails the strict antenna deck (`scripts/antenna_strict.sh`)
   with 20 items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
-  `rd_data[212]`, partition outputs, on Metal3 to TopMetal2. The kit's own deck passes them in
-  sign-off, and so do check_antennas and the ECO's repair, because the partition abstract
-  declares its outputs' diffusion area. Commit 4cbcdf0 adds a stage after the ECO that puts a
-  diode beside every top gate on a partition output's net (`flow/mlc_top/eco_diodes.tcl`). Run
-  22 (run record `runs/22_closing_run.rst`, on a copy of run 21's build) ran it in `make
-  signoff`: 253 diodes, the strict deck 0 items, `SIGNOFF PASS` at both levels, fill bound
-  +0.051 ns at the top, and every own check passed. Run 22 is not released, and the stage's
-  failure path (an antenna or routing violation after the diodes)
-  has not been seen to fail.
-- The partition registers lead the top's by up to 0.170 ns at slow in run 21
-  (`u_bank_lane2`), within 4 ps of the 0.174 ns tolerance; the top's tree reaches the
-  partition pins 0.13 to 0.17 ns earlier than in run 20, for a cause not yet found.
-- In the `shift` mode the top's setup at `rst_n`, view with its constraints against the
-  netlist, lies within 6 ps of the view check's bound at slow.
-- The partition's abstract does not obstruct TopMetal2, which holds its fill outside the top
-  straps' bands; the bands are stated in the integration notes.
-- A slew margin at global route was not tried (36 slew misses before the partition's ECO).
-- The placement pictures in `runs/` were not redrawn from run 21 (the routed ones were).
+  `rd_data[212]`, partition outputs. The diode stage after the ECO (`flow/mlc_top/eco_diodes.tcl`)
+  gave 0 items in run 22, which is not released. Run 22's diode stage left 61 top gates more
+  than 5 um from a diode after legalization moved the diodes; the strict deck passed them.
+- The top's spare modules come to about 1.8% of its cells (a trial on run 22's placement), over the 1% to 1.5% aimed at,
+  because the 400 um spine needs two columns of modules to keep every cell within 155 um.
+- In the `shift` mode the top's view is 2.8 ns optimistic at `rst_n` at slow against the
+  netlist, which times that port by a maximum delay without clock latency; a parent must time
+  that path on the netlist.
 
 Weaknesses of the tests, as found by sign-off's mutants and by reading the RTL. Each of these
 mutants survives every bench run, and no port shows the change under the specified protocol,
