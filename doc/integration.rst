@@ -9,8 +9,10 @@ row, a caption or a paragraph names another source. Run 21 (commit 7ef167d, the 
 rebuilt the partition from its closing ECO and the top from placement; the clock arrivals, port
 budgets, boundary slacks, static IR, density, fill timing bound, view checks and early views
 are restated from it. The bank path and scan chain tables and the other figures that name no
-run are run 18's and were not restated from run 21. Function, ports and registers are in the
-Specification and the Interface document.
+run are run 18's and were not restated from run 21. The spare cells, the TopMetal2
+obstruction and the repeated partition clock branch belong to the flow since commit 34b35a0,
+which run 24 built only as far as the partition's closing ECO, and release 1.4 does not carry
+them. Function, ports and registers are in the Specification and the Interface document.
 
 
 Partition abstract
@@ -151,15 +153,31 @@ left out, arrivals as the midpoint of early and late).
      - -0.014
 
 The offset is the partition mean less the top's mean. We hold it within 0.174 ns (2% of the
-period, which is also sign-off's window for registers on port paths around the mean), and every
-position meets that at both corners, so the tree step's target is left as it is. In run 21 the
-partition registers lead by 0.116 to 0.170 ns at slow, within 4 ps of the tolerance at
-``u_bank_lane2``, and lie within 0.025 ns at fast (run 20: -0.013 to +0.017 ns at slow, +0.080
-to +0.096 ns at fast). The top's tree, rebuilt on run 21's placement, reaches the partition
-pins 0.13 to 0.17 ns earlier at slow than in run 20 (1.10 to 1.14 ns), while the partition's
-own insertion is unchanged (1.94 to 1.96 ns); the cause was not taken further. A lead of the partition clock costs
-setup into the partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance
-covers the first, and the input minimum, checked below, the second.
+period, which is also sign-off's window for registers on port paths around the mean), with at
+least 0.05 ns to spare at every position and corner. In run 21 the partition registers led by
+0.116 to 0.170 ns at slow, within 4 ps of the tolerance at ``u_bank_lane2``, and lay within
+0.025 ns at fast (run 20: -0.013 to +0.017 ns at slow, +0.080 to +0.096 ns at fast).
+
+The cause was the router, not the tree. Both runs built the same branch to the partitions: the
+same ``sg13g2_buf_16`` cells at the same places, the same estimate at the tree step (pin 1.520
+ns at slow), and partition views whose insertion differed by under 1.5 ps. The branch's trunk
+runs 920 um from the root's wire buffer to the first tree buffer that feeds only partitions.
+From the same Metal2 guides, detailed routing left 711 um of it on Metal2 in run 20 (2.1 kOhm
+extracted) and moved 575 um to Metal4 in run 21 (0.95 kOhm), so that one hop took 0.349 ns at
+slow in run 20 and 0.232 ns in run 21. The closing ECO changed no cell or wire on the branch.
+
+Since commit 139dc19 the tree step (``flow/mlc_top/partition_clock.tcl``) puts ``sg13g2_buf_16``
+repeaters on every hop of the partition branch longer than 320 um, two on the trunk, so that
+the layer that detailed routing picks moves the pins much less. The placement estimate times
+clock wires as Metal2, while the repeated branch is routed mostly on Metal3 to Metal5, so the
+step adds a routed allowance to its estimate (-0.073 ns at slow, -0.119 ns at fast, the mean
+difference between estimate and flat timing on a routed trial of the step) and fails where the
+offset to expect leaves less than 0.05 ns to the tolerance. On run 22's placement it expects
++0.020 to +0.026 ns at slow and +0.037 to +0.042 ns at fast. The routed trial, with a balancing
+buffer that the step no longer inserts timed at zero delay, gave -0.029 to +0.059 ns at slow and
++0.012 to +0.061 ns at fast (run record 24). A lead of the partition clock costs setup into the
+partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance covers the first,
+and the input minimum, checked below, the second.
 
 A late partition clock is a late launch for a path out of the partition and a late capture
 for a path into it. So it gives setup out of the partition and costs hold into it. It does not
@@ -962,23 +980,24 @@ What was not checked on these views:
 - The fill effect on timing is bounded, not measured (Fill and density). In run 21 both levels'
   margins cover the bound (partition +0.172 ns, top +0.071 ns with grounded fill); the views
   are written from the extraction without fill.
-- The partition's abstract does not obstruct TopMetal2, which holds its fill outside the
-  straps' bands.
+- The partition's TopMetal2 obstruction (Partition abstract) is in the flow since commit
+  af8ca2d and was written from run 22's database; the released abstract (run 21) lacks it.
 - The partition has no early view (its ports agree within 0.2 ns, above).
 
 Open items in this hand-off
 ===========================
 
+- This hand-off is release 1.4's (run 21). The flow since adds spare cells, the TopMetal2
+  obstruction, the repeated partition clock branch and a slew margin at the partition's global
+  route, and no build of it has reached sign-off (run record 24). Release 1.4's views carry no
+  spares.
 - Run 21's top GDS passes the kit's antenna deck in sign-off, but the deck read strictly
   (``scripts/antenna_strict.sh``, a diode counted only where the layers up to it join it)
   finds 20 items: the gates of two hold buffers that the closing ECO put on ``rd_data[151]`` and
-  ``rd_data[212]``, partition outputs, on Metal3 to TopMetal2. The partition abstract's
-  diffusion area satisfies the router's own check there. Commit 4cbcdf0 adds a stage after the
-  ECO that puts a diode beside each top gate on a partition output's net
-  (``flow/mlc_top/eco_diodes.tcl``); on a copy of run 21's ECO database it added 253 diodes and
-  the strict deck read 0 items on that database's stream, and again on the final GDS of run 22
-  (a ``make signoff`` of that commit, not released). Run 21's released GDS does not hold them.
+  ``rd_data[212]``, partition outputs, on Metal3 to TopMetal2. The stage after the ECO in the
+  present flow (``flow/mlc_top/eco_diodes.tcl``) puts a diode beside each top gate on a
+  partition output's net; it gave 0 items in run 22, which is not released.
 - The partition registers lead the top's by up to 0.170 ns at slow in run 21, within 4 ps of
-  the 0.174 ns tolerance (Clocking at the boundary).
-- In the ``shift`` mode the top's setup at ``rst_n`` on the view with its constraints lies
-  within 6 ps of the check's bound at slow (Timing views).
+  the 0.174 ns tolerance (Clocking at the boundary, with the cause and the fix in the flow).
+- In the ``shift`` mode the top's view is 2.8 ns optimistic at ``rst_n`` at slow (Timing
+  views), so that path is to be timed on the netlist.
