@@ -168,14 +168,48 @@ slow in run 20 and 0.232 ns in run 21. The closing ECO changed no cell or wire o
 
 Since commit 139dc19 the tree step (``flow/mlc_top/partition_clock.tcl``) puts ``sg13g2_buf_16``
 repeaters on every hop of the partition branch longer than 320 um, two on the trunk, so that
-the layer that detailed routing picks moves the pins much less. The placement estimate times
-clock wires as Metal2, while the repeated branch is routed mostly on Metal3 to Metal5, so the
-step adds a routed allowance to its estimate (-0.073 ns at slow, -0.119 ns at fast, the mean
-difference between estimate and flat timing on a routed trial of the step) and fails where the
-offset to expect leaves less than 0.05 ns to the tolerance. On run 22's placement it expects
-+0.020 to +0.026 ns at slow and +0.037 to +0.042 ns at fast. The routed trial, with a balancing
-buffer that the step no longer inserts timed at zero delay, gave -0.029 to +0.059 ns at slow and
-+0.012 to +0.061 ns at fast (run record 24). A lead of the partition clock costs setup into the
+the layer that detailed routing picks moves the pins much less. The step adds a routed
+allowance to its placement estimate (-0.073 ns at slow, -0.119 ns at fast, the mean difference
+between the estimate and flat timing on a routed trial of the step) and fails where the offset
+to expect leaves less than 0.05 ns to the tolerance. In run 25 it expected +0.002 to +0.008 ns
+at slow and +0.022 to +0.027 ns at fast. Routed and timed flat, the offsets were:
+
+.. list-table:: Partition clock offsets after routing, run 25 (flat timing on the routed top before its ECO, ns)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Position
+     - Slow
+     - Margin
+     - Fast
+     - Margin
+   * - ``u_bank_lane0``
+     - +0.079
+     - 0.095
+     - +0.075
+     - 0.099
+   * - ``u_bank_lane1``
+     - +0.046
+     - 0.128
+     - +0.051
+     - 0.123
+   * - ``u_bank_lane2``
+     - +0.010
+     - 0.164
+     - +0.023
+     - 0.151
+   * - ``u_bank_lane3``
+     - +0.009
+     - 0.165
+     - +0.022
+     - 0.152
+
+Every position keeps at least 0.095 ns to the tolerance, and slow and fast agree within
+0.013 ns at each. The trunk was routed 81% on Metal2 this time, and its repeated hops took the
+same time as in the trial of run record 24 (0.120 ns each at slow). What the repeaters do not
+cover is the last hop to each pair of partitions, 817 to 959 um without a repeater, which put
+``u_bank_lane0`` and ``u_bank_lane1`` 0.02 to 0.07 ns later than the other two, while the
+estimate had all four within 5 ps. A lead of the partition clock costs setup into the
 partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance covers the first,
 and the input minimum, checked below, the second.
 

@@ -976,7 +976,7 @@ in the integration notes (Spare cells).
    :widths: 40 60
 
    * - Item
-     - Partition
+     - Partition (run record 24)
    * - Mix per module
      - two inverters and two buffers (sizes 1 and 4), nand2, nor2, and2, or2,
        xor2, xnor2, mux2, a21oi, o21ai, and one scan flip-flop with
@@ -1032,6 +1032,35 @@ about 353,000 um2. At 55 to 65% density that is 2,090 to 2,470 um of the
 spine's height, which is most of it. The longest top wire to a partition port
 is therefore about 1.6 mm (about 0.8 ns), and the spine width is checked after
 the first top placement. No top-level signal crosses a partition.
+
+Spare cells in the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top carries the same modules as the partition over its logic area, the
+bounding box of its cells outside the partitions and channels (the spine from
+about 627 um to 3,254 um above the die's bottom). No module stands in a plain
+channel. Two columns are needed across the 400 um spine, because one would
+leave the spine's edges 200 um from a module, and the rows are then as tall as
+a reach of 150 um allows. Only grid cells that hold top cells get a module.
+The count comes to 1.82% of the top's cells, above the 1% to 1.5% aimed at,
+which is the cost of the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Top (run record 25)
+   * - Modules and spare cells
+     - 24 (2 x 12), so 336 spare cells (1.82% of the 18,418 cells as placed),
+       and 96 tie cells
+   * - Pitch
+     - 198.24 x 218.89 um
+   * - Distance from any point of the area to a module centre
+     - at most 147.7 um; the floorplan check holds every logic cell within
+       155 um of a full module
+   * - Area
+     - 5,487 um2 with the tie cells, 0.42% of the spine
 
 
 Power

@@ -19,10 +19,11 @@ set insertion [dict create \
   fast [mean_insertion [lindex $::env(ADDITIONAL_FAST_LIBS) 0]]]
 
 # ROUTED ALLOWANCE
-# The placement estimate times every clock wire as Metal2, while the router lays much of the
-# repeated branch on Metal3 to Metal5. On a routed trial of this step the flat offsets came out
-# this much from the estimate, as a mean of the four positions (slow -0.026 to -0.117 ns, fast
-# -0.091 to -0.144 ns). The report adds them to give the routed offset to expect.
+# The placement estimate differs from flat timing of the routed design by the layers that the
+# router picks and by the partition's own arrivals, which flat timing reads later than its view.
+# On a routed trial of this step the flat offsets came out this much from the estimate, as a
+# mean of the four positions (slow -0.026 to -0.117 ns, fast -0.091 to -0.144 ns). The report
+# adds them to give the routed offset to expect.
 set allowance [dict create slow -0.073 fast -0.119]
 
 set block [ord::get_db_block]
