@@ -325,7 +325,10 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0 || $fill
     }
   }
   puts "round $round: cells added or resized [llength $changed], nets rerouted [dict size $touched]"
-  global_route -end_incremental
+  # A round's few new routes may cross edges that the spine's global routes already fill, and
+  # the incremental router then stops (GRT-0116, the top's third round in run 25). The detailed
+  # router resolves such overflow, and the round's routing check judges what it leaves.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 30 -verbose 0
 
   # ANTENNAS
