@@ -379,3 +379,23 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router)
      - 
+   * - 25
+     - 4495a22
+     - mlc_bank_lane
+     - on a copy of run 24's build, from the final stage; ECO met every check in one round; sign-off passed all 29 design checks, FAIL on the record item alone (no --record)
+     - +0.495 (sign-off)
+     - 0
+     - +0.068
+     - 0
+     - clean (sign-off drc, extra rules and density)
+     - 863,850 (sign-off cell_area_um2)
+   * - 25
+     - 4495a22
+     - mlc_top
+     - from synthesis with spares and the repeated partition clock branch; routed; stopped in ECO round 3 on GRT-0116 (incremental global route with congestion)
+     - +0.196 (extracted, ECO round 1)
+     - 0
+     - +0.053
+     - 0
+     - 0 (router)
+     - 

@@ -21,8 +21,13 @@ TopMetal2 obstruction, a slew margin at the partition's global route, repeaters 
 partition clock branch, and a utilization script. Run 24 (commit 139dc19, run record
 `runs/24_clean_run.rst`), from an empty build folder, was stopped in the partition's closing
 ECO on a check of the ECO's own that counted antenna diodes as fanout, which sign-off does not;
-that check is corrected since. No build of the present flow has reached sign-off. Figures come
-from run 21 unless a row names another run.
+that check is corrected since. Run 25 (run record `runs/25_trial_run.rst`) ran that flow on a
+copy of run 24's build: the partition met its ECO in one round and passed every design check of
+the sign-off command (setup +0.495 ns, hold +0.068 ns), and the top's new clock branch kept the
+offset 0.095 ns or more from its tolerance, but the top's ECO stopped in its third round on a
+congested incremental global route, corrected since and not yet rebuilt. No build of the
+present flow has reached sign-off at the top. Figures come from run 21 unless a row names
+another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -148,12 +153,17 @@ Closed in run 21 (run record `runs/21_closing_run.rst`):
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the lock check in a clone.
 
-Done since release 1.4, not yet built to sign-off (run record `runs/24_clean_run.rst`):
+Done since release 1.4, not yet signed off at the top (run records `runs/24_clean_run.rst` and `runs/25_trial_run.rst`):
 
 - Spare cells at both levels, 14-cell modules on a grid over each level's logic area, checked
   by the floorplan check (`tests/floorplan/spares_bad.sh` shows each fault failing) and listed
   in the hand-off (integration notes, Spare cells). Run 24 placed the partition's: 42 modules,
   588 spare cells (1.37%), every logic cell within 152.8 um of a full module.
+- The partition with spares, the slew margin and the ECO's corrected fanout check, in run 25
+  on a copy of run 24's build: one ECO round (402 cells), every design check of the sign-off
+  command passed, setup +0.495 ns and hold +0.068 ns (run 21: +0.291 and +0.071 ns).
+- The partition clock offset after routing in run 25: +0.009 to +0.079 ns at slow and +0.022 to
+  +0.075 ns at fast, 0.095 ns or more from the 0.174 ns tolerance (run 21: -0.170 ns at slow).
 - The cause of the partition clock offset's move between runs 20 and 21: the detailed router
   laid the 920 um trunk to the four partitions mostly on Metal2 in run 20 and mostly on Metal4
   in run 21, from the same global routes, which put the partition pins 0.13 ns earlier at slow.
@@ -171,10 +181,13 @@ Done since release 1.4, not yet built to sign-off (run record `runs/24_clean_run
 Open:
 
 - Release 1.5 from one clean `make signoff`, with `--release` at both levels, has not been
-  made. Run 24 stopped in the partition's ECO on a fanout check of the ECO's own, corrected
-  since. The spares, the new clock branch, the TopMetal2 obstruction and the slew margin are
-  therefore not yet signed off, and the routed offset of the new tree is known only from a
-  trial (run record 24).
+  made. Run 24 stopped in the partition's ECO on a fanout check of the ECO's own that counted
+  antenna diodes, and run 25, on a copy of its build, in the top's ECO on a congested
+  incremental global route (GRT-0116). Both are corrected in the flow; the second correction
+  (commit 1f18f32) was tried only on run 25's top. The top's spares, the TopMetal2
+  obstruction at the top and the top's closing figures are therefore not yet signed off.
+- The new clock branch leaves the partitions 0.02 to 0.07 ns apart, from the unrepeated last
+  hop to each pair (run 25).
 - Release 1.4's top GDS (run 21) fails the strict antenna deck (`scripts/antenna_strict.sh`)
   with 20 items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
   `rd_data[212]`, partition outputs. The diode stage after the ECO (`flow/mlc_top/eco_diodes.tcl`)
