@@ -223,7 +223,7 @@ each fault with a failing case.
      - serious
      - Release 1.5 comes from one ``make signoff`` of one commit on an empty
        build folder, with ``--release`` on that build.
-     - open: run 24, from an empty build, stopped in the partition's ECO
+     - open: run 24, from an empty build, stopped in the partition's ECO, and run 25 on a copy in the top's ECO
    * - H7
      - The top's tree reached the partition ``clk`` pins 0.13 to 0.17 ns
        earlier in run 21 than in run 20 for no known cause, 4 ps inside the
@@ -231,14 +231,14 @@ each fault with a failing case.
      - serious
      - Cause found and the partition clock target set by design, with
        0.05 ns to the tolerance at every position and corner.
-     - open: cause in run record 24, fix not yet routed in a full build
+     - run records 24 (cause) and 25 (0.095 ns or more to the tolerance after routing)
    * - H8
      - Neither level had spare cells, so a functional change after hand-off
        would need new base layers.
      - serious
      - Spare modules on a grid over each level's logic area, inputs tied,
        checked by the floorplan check and listed in the hand-off.
-     - open: placed in run record 24, not yet built to the hand-off
+     - open: built in run 25 (partition signed off but for the record item, top to its ECO), not in the hand-off
    * - H9
      - The partition's GDS held TopMetal2 fill that its abstract did not
        declare, so a parent with another strap pitch could short its straps
@@ -246,7 +246,7 @@ each fault with a failing case.
      - serious
      - TopMetal2 is declared in the partition abstract (integration notes,
        TopMetal2).
-     - open: shown on run 22's partition, not yet built
+     - open: in run 25's partition abstract, top not yet signed off with it
    * - H10
      - The README showed no utilization, and no own script measured it.
      - minor
