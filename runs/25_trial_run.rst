@@ -87,3 +87,11 @@ The incremental router stops on any overflow, and a round's new routes in the sp
 top's global routes already fill, can find some. The ECO now lets that round's global route
 finish with congestion and leaves the result to the detailed router and the round's routing
 check. The top's views, hand-off and sign-off were not reached in this run.
+
+Pictures
+--------
+
+The placement pictures in ``runs/`` are redrawn by the commands of ``make pictures``: the
+partition's from run 24's placed database, the top's from run 25's, where the partitions'
+abstracts show their TopMetal2 obstruction outside the strap bands. The routed pictures are
+still run 21's, since no final layout of the present flow exists.
