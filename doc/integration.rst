@@ -825,6 +825,9 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
      - ``mlc_bank_lane_func.sdc``, ``mlc_bank_lane_shift.sdc`` (with the netlist);
        ``mlc_bank_lane_MODE_CORNER_view.sdc`` (with the timing view of that corner)
      - ``make handoff`` (``flow/handoff/constraints.tcl``)
+   * - partition spare cells
+     - ``mlc_bank_lane_spares.csv`` (instance, cell, module, origin in um, orientation)
+     - ``make handoff`` (``flow/handoff/spares_report.tcl``), since commit 34b35a0
    * - top GDS
      - ``mlc_top.gds`` (partitions and SRAMs merged)
      - ``make final-top``
@@ -841,6 +844,9 @@ the closing run. No view is committed. Each is rebuilt from the commit named abo
    * - top abstract and timing
      - ``mlc_top.lef``, ``mlc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``make views-top``
+   * - top spare cells
+     - ``mlc_top_spares.csv``
+     - ``make handoff``, since commit 34b35a0
    * - top early timing (minimum library, for hold)
      - ``mlc_top_slow_early.lib``, ``_typ_early.lib``, ``_fast_early.lib``
      - ``make views-top`` (``flow/handoff/early_view.tcl``)
