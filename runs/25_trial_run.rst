@@ -84,9 +84,23 @@ it. Round 2 changed 13 cells. Round 3 changed one cell, and its incremental glob
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The incremental router stops on any overflow, and a round's new routes in the spine, which the
-top's global routes already fill, can find some. The ECO now lets that round's global route
+top's global routes already fill, can find some. Commit 1f18f32 lets that round's global route
 finish with congestion and leaves the result to the detailed router and the round's routing
-check. The top's views, hand-off and sign-off were not reached in this run.
+check. With it, the top's ECO ran again by hand on the same database (its command line from the
+final stage) and ended::
+
+    after round 4, corner slow, with the fill: setup WNS -0.001 TNS -0.001 ns, hold WNS 0.129 TNS 0.000 ns
+    after round 4, corner slow: setup WNS 0.189 TNS 0.000 ns, hold WNS 0.141 TNS 0.000 ns
+    after round 4, corner fast: setup WNS 1.195 TNS 0.000 ns, hold WNS 0.053 TNS 0.000 ns
+    after round 4: slew 0, capacitance 0, fanout 0, clock pins 0, antenna nets 0, routing violations 0
+    ECO: 1 checks with the fill still miss after 4 rounds (judged by scripts/fill_timing.sh)
+
+Every round's routing check read 0 violations, so the stage now passes, but the top leaves 1 ps
+of setup with grounded fill after four rounds (run 22: +0.051 ns), which the fill timing bound
+would fail. Rounds 2 and 3 left it at -0.048 and -0.049 ns, and each round's sizing pass on the
+extraction with the fill reported no setup violation (RSZ-0098), so the pass and the check do not
+read the same worst path there. Its cause was not found. The top's diode stage, views, hand-off
+and sign-off were not reached in this run.
 
 Pictures
 --------

@@ -184,8 +184,12 @@ Open:
   made. Run 24 stopped in the partition's ECO on a fanout check of the ECO's own that counted
   antenna diodes, and run 25, on a copy of its build, in the top's ECO on a congested
   incremental global route (GRT-0116). Both are corrected in the flow; the second correction
-  (commit 1f18f32) was tried only on run 25's top. The top's spares, the TopMetal2
+  (commit 1f18f32) was tried only on run 25's top, whose ECO then passed. The top's spares, the TopMetal2
   obstruction at the top and the top's closing figures are therefore not yet signed off.
+- The top's ECO with the congestion fix ends after four rounds with setup +0.189 ns and hold
+  +0.053 ns, but -0.001 ns of setup with grounded fill (run 22: +0.051 ns), so the fill timing
+  bound would fail at the top; the ECO's sizing pass reports no setup violation on the same
+  extraction, for a cause not yet found (run record 25).
 - The new clock branch leaves the partitions 0.02 to 0.07 ns apart, from the unrepeated last
   hop to each pair (run 25).
 - Release 1.4's top GDS (run 21) fails the strict antenna deck (`scripts/antenna_strict.sh`)
