@@ -99,10 +99,11 @@ module mlc_ahb_regs (
 
   // COMMIT
   // Any write to COMMIT is refused while the load is open, whatever its data, so that the
-  // response comes from flops alone and hwdata never reaches hreadyout or hresp.
+  // response comes from flops alone and hwdata never reaches hreadyout or hresp. Otherwise a
+  // write commits only when it writes byte lane 0 with bit 0 set.
   assign commit_write = write_active & (data_index == COMMIT_INDEX);
   assign commit_refuse = commit_write & hold;
-  assign commit_accept = commit_write & !hold & hwdata[0];
+  assign commit_accept = commit_write & !hold & data_lanes[0] & hwdata[0];
 
   // RESPONSE
   assign hreadyout = !(error_first | commit_refuse);
@@ -162,9 +163,10 @@ module mlc_ahb_regs (
     .q     (load_req_sync)
   );
 
-  // For two cycles after hresetn rises the synchronizer still shows its reset value, so the
-  // committed set stays held and COMMIT is refused. A COMMIT taken then could be cleared by a
-  // stale request that the core has already abandoned.
+  // Until the second hclk edge after hresetn rises the synchronizer still shows its reset value,
+  // so a COMMIT whose address phase is in the first hclk cycle after the release is refused in
+  // its data phase. A COMMIT taken then could be cleared by a stale request that the core has
+  // already abandoned.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       settle_count <= 2'd0;
