@@ -6,8 +6,10 @@
 # database after the last round and fails when a check still misses, so that its last report is
 # what sign-off reads.
 # A round whose design repair splits a net leaves that net to the next round's setup repair on
-# its extracted parasitics, so four rounds are allowed.
-set max_rounds 4
+# its extracted parasitics, and a round's hold and design repair can undo the margin that its
+# sizing pass left with the fill (run 25's top: -0.001 ns with the fill after its fourth and
+# last round), so six rounds are allowed.
+set max_rounds 6
 
 # TIMING SETUP
 define_corners slow fast
