@@ -183,8 +183,8 @@ domain is asserted.
      - out
      - 32
      - hclk
-     - 0
-     - read data, meaningful in a read data phase only
+     - not defined (meaningful in a read data phase only)
+     - read data
    * - ``hreadyout``
      - out
      - 1
@@ -388,7 +388,9 @@ transfer's address phase is taken at a rising edge of ``hclk`` when ``hsel``,
 ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get OKAY and have
 no effect. A write updates its register at the end of its data phase. Byte and
 halfword writes update only their byte lanes. A read returns the whole 32-bit
-register in ``hrdata`` during its data phase, and unused bits read 0.
+register in ``hrdata`` during its data phase, and unused bits read 0. The slave
+is little-endian: the byte at address 4n + b is on ``hwdata[8b+7:8b]`` and
+``hrdata[8b+7:8b]``.
 
 These transfers get an ERROR response and change nothing:
 
@@ -397,8 +399,9 @@ These transfers get an ERROR response and change nothing:
 - a misaligned transfer (a halfword at an odd address, a word at an address that
   is not a multiple of 4),
 - any write to COMMIT while the load is open, whatever its data (see below),
-- a write to COMMIT in the first two ``hclk`` cycles after ``hresetn`` rises,
-  while the request synchronizer still shows its reset value.
+- a write to COMMIT whose address phase is in the first ``hclk`` cycle after
+  ``hresetn`` rises, since its data phase still sees the request synchronizer's
+  reset value.
 
 ERROR takes the usual two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
 ``hreadyout`` 1 with ``hresp`` 1.
@@ -543,8 +546,9 @@ Where requests meet
        the merge, then it is written to the partitions before the next group
        starts. Each group runs with exactly one set
    * - TAG_ERROR set while STATUS is read
-     - a read sees the change within three ``hclk`` cycles, and a read in
-       between may return either value
+     - TAG_ERROR is set one ``clk`` cycle after the transfer of the sample that
+       causes the discard, and a STATUS read sees it within three ``hclk``
+       cycles after that. A read in between may return either value
 
 
 Resets
@@ -569,7 +573,7 @@ Resets
        the writer is waiting for ``w_first``. The first east sample follows the
        load of the committed set and the first good group
    * - AHB (``hresetn``)
-     - ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0, and no transfer is
+     - ``hreadyout`` is 1 and ``hresp`` 0, and no transfer is
        executed. The programming registers and the committed set return to
        their reset values, pending and load open clear, and a load in progress
        is discarded by the core. West and east traffic continue, and the
@@ -579,7 +583,9 @@ Resets
        cycles can return 0 for a set TAG_ERROR while the synchronizer refills
 
 With both resets at once, both rows apply and the first load carries the
-default set. In the ``shift`` mode the core reset synchronizer is bypassed.
+default set. In the ``shift`` mode the core reset synchronizer is bypassed, so
+the core leaves reset, and ``w_ready`` can rise, at the first rising edge of
+``clk`` after ``rst_n`` rises.
 
 
 Partition ports
@@ -759,8 +765,9 @@ Partition port timing
 - The top never sends a read and a write to the same SRAM in one cycle.
 - A ``lane_in`` word sampled at edge ``n`` is written into the input buffer at
   ``n + 1``, even while the lane is held.
-- ``lane_need`` is asserted for one run cycle when the lane leaves slot 0 of an
-  odd period. The top answers on the next edge with the 8 reads of the batch in
+- ``lane_need`` is high in the cycle after a run cycle in slot 0 of an odd
+  period. The lane is in slot 0 of an even period in the cycle after the first
+  rising edge of ``clk`` after ``rst_n`` rises. The top answers on the next edge with the 8 reads of the batch in
   8 consecutive cycles, pulse 0 first, or does not answer at all.
 - The lane itself takes the 8 words of a batch in any order of
   ``lane_in_pulse``, as long as all 8 are written before the next even

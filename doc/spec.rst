@@ -375,7 +375,7 @@ period, it takes gate 1 (the high 32 bits) and clears ``full``. A take copies
 ``x[0..7]`` into stage store ``xs[0]``. A period without a take carries a
 bubble, and a valid bit travels with every pixel.
 
-``lane_need`` is a one-cycle pulse when the lane leaves slot 0 of an odd
+``lane_need`` is high in the cycle after a run cycle in slot 0 of an odd
 period. The sequencer answers on the next edge or not at all, so word 7 is
 written about 17 cycles after the pulse. The next even boundary comes at least
 ``P - 1 >= 19`` run cycles later, so a batch is always complete when it is
@@ -725,7 +725,9 @@ Clocks
    * - ``hclk``
      - 62.5 MHz
      - 16.0 ns
-     - the AHB registers only
+     - the AHB registers only. ``hclk`` may stop only while no load is needed.
+       After a core reset no group starts until the load of the committed set
+       has run on ``hclk``
    * - shift
      - 25 MHz
      - 40 ns

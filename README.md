@@ -10,12 +10,14 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: release 1.4 is signed off, with one own check open; the flow for release 1.5 is in
-place and not yet built.** Release 1.4 (run 21, commit 7ef167d, run record
-`runs/21_closing_run.rst`) passed the sign-off command whole at both levels, with the kit's
+**Status: the design is not signed off.** No `make signoff` from a clean checkout has yet given
+SIGNOFF PASS at every level with every own check passing. Release 1.4 (run 21, commit 7ef167d,
+on a copy of run 20's build, run record `runs/21_closing_run.rst`) passed the sign-off command
+whole at both levels, with the kit's
 extra DRC rules and its density deck on the filled layouts: `SIGNOFF PASS mlc_bank_lane` (29
-items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release` at both levels. Its
-top GDS fails the strict reading of the kit's antenna deck with 20 items, which run 22 corrected
+items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release` at both levels. Its make
+target ended with `signoff: some part failed`, since its top GDS fails the strict reading of the
+kit's antenna deck with 20 items, which run 22 corrected
 but did not release. Since then the flow adds spare cells at both levels, the partition's
 TopMetal2 obstruction, a slew margin at the partition's global route, repeaters on the top's
 partition clock branch, and a utilization script. Run 24 (commit 139dc19, run record
@@ -29,11 +31,13 @@ congested incremental global route, corrected since and not yet rebuilt. No buil
 present flow has reached sign-off at the top. Figures come from run 21 unless a row names
 another run.
 
-**RTL freeze** was declared at commit 9c91638. The RTL changed after it four times, each
+**RTL freeze** was declared at commit 9c91638. The RTL changed after it five times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
 sign-off rtl of run 07), the clock gates opened in reset (sign-off gatesim of run 08), the
 lane's run gate left out of that (sign-off rtl of run 09), and single-slot selects that read
-their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2).
+their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2), and a COMMIT write that
+commits only when it writes byte lane 0 (a byte or halfword write to 0x6D to 0x6F with
+`hwdata` bit 0 set committed; the bench's `commit_lanes` run, commit e7ba9f8).
 
 ## Targets and results
 
