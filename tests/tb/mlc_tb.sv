@@ -8,6 +8,7 @@ module mlc_tb;
   localparam int CONFIG_WORDS = 27;
   localparam int ERROR_LIMIT = 20;
   localparam int PERIODS = 6;                   // groups after the first in the AHB reset run
+  localparam int COMMIT_WATCH = 200;             // COMMIT reads after each refused COMMIT write
   localparam real HCLK_PERIOD_NS = 16.0;
   localparam real DRIVE_DELAY_NS = 1.0;          // inputs change this long after the sampling edge
   localparam bit [7:0] BASIS_LAST_ADDRESS = 8'h5C;
@@ -1426,6 +1427,56 @@ module mlc_tb;
     wait_idle(5 * GROUP_SAMPLES);
   endtask
 
+  // COMMIT BYTE LANES
+  // c2 is programmed but not committed while COMMIT gets writes that leave out byte lane 0. None
+  // may commit, so g0 must still run with c1. A byte write to lane 0 then commits c2 for g1.
+  task automatic test_commit_lanes();
+    bit [7:0] addresses [4] = '{8'h6D, 8'h6E, 8'h6F, 8'h6E};
+    bit [2:0] sizes [4] = '{3'd0, 3'd0, 3'd0, 3'd1};
+    bit [31:0] patterns [2] = '{32'h0101_0101, 32'hFFFF_FFFF};
+    int job;
+    int seen;
+    bring_up(1);
+    check_registers("after bring-up", 1'b0, 1'b0);
+    program_config(2);
+
+    // writes without lane 0
+    foreach (patterns[p]) begin
+      foreach (addresses[a]) begin
+        bus_ops.delete();
+        bus_ops.push_back(bus_op(1'b1, addresses[a], patterns[p], sizes[a]));
+        for (int n = 0; n < COMMIT_WATCH; n++) bus_ops.push_back(bus_op(1'b0, COMMIT_ADDRESS));
+        bus_run();
+        seen = 0;
+        for (int n = 1; n <= COMMIT_WATCH && seen == 0; n++) if (bus_results[n].data != 32'h0) seen = n;
+        if (seen != 0)
+          report_error($sformatf("COMMIT write 0x%08h to 0x%02h size %0d: COMMIT reads 0x%08h on read %0d after it",
+                                 patterns[p], addresses[a], sizes[a], bus_results[seen].data, seen));
+      end
+    end
+    check_registers("after COMMIT writes without lane 0", 1'b0, 1'b0);
+
+    // A core reset reloads the committed set, so g0 shows it even if pending was never set.
+    pulse_core_reset(2);
+    wait_load_after_reset();
+    job = queue_job(0, 1 << 1);
+    wait_idle(3 * GROUP_SAMPLES);
+
+    // byte COMMIT on lane 0
+    bus_ops.delete();
+    bus_ops.push_back(bus_op(1'b1, COMMIT_ADDRESS, 32'h0000_0001, 3'd0));
+    bus_ops.push_back(bus_op(1'b0, COMMIT_ADDRESS));
+    bus_run();
+    if (bus_results[1].data != 32'h1)
+      report_error($sformatf("COMMIT reads 0x%08h just after a byte COMMIT to 0x6C", bus_results[1].data));
+    watch_load(0, 40);
+    if (watch_open_at < 0) report_error("no load opens after a byte COMMIT to 0x6C");
+    wait_load_closed();
+    job = queue_job(1, 1 << 2);
+    wait_idle(3 * GROUP_SAMPLES);
+    check_registers("at the end", 1'b0, 1'b0);
+  endtask
+
   // TEST MODE
   // With test_mode high and scan_en low the core reset skips its synchronizer, and the
   // datapath must still work, through a core reset in mid-read. That reset falls between two
@@ -1506,6 +1557,7 @@ module mlc_tb;
       "core_reset_during_basis_writes": test_core_reset_during_basis_writes();
       "ahb_errors": test_ahb_errors();
       "second_commit": test_second_commit();
+      "commit_lanes": test_commit_lanes();
       "test_mode": test_test_mode();
       "test_mode_reset": test_test_mode_reset();
       "projection_limits": test_projection_limits();
