@@ -245,8 +245,12 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0 || $fill
   }
 
   # The sizing pass times on the last check's extraction with the fill and takes no estimate
-  # (FILL, above).
+  # (FILL, above). From the second round the estimator's source is placement, so a resized
+  # cell's nets would be estimated again without the fill: run 26's top sized on a fill slack of
+  # +0.133 ns that read -0.388 ns once extracted. With detailed routing as the source a resized
+  # net keeps its extraction.
   global_route -start_incremental
+  est::set_parasitics_src detailed_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(REPORTS)/fill/fill_$corner.spef
   }
@@ -282,8 +286,9 @@ for {set round 1} {$round <= $max_rounds && ($round == 1 || $misses > 0 || $fill
   # repair resizes loads. The hold margin of 0.07 ns covers the 0.060 ns by which run 07's
   # reroute moved hold after its repair, and the 0.011 ns by which flat timing read a
   # partition's hold worse than the partition alone.
+  # Pin swaps are left out, since a swapped pin takes its old net's extraction with it.
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(REPORTS)/$corner.spef
