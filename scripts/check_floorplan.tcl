@@ -436,10 +436,11 @@ if {![string is double -strict $distance] || $distance <= 0} {
 # SCAN CHAINS
 # Each chain runs from scan_in[i] to scan_out[i] through scan flops, buffers and partitions.
 # Repair buffers and hold-repair delay cells can sit between two links, so the search goes
-# through buffer trees and delay cells.
+# through buffer trees and delay cells, up to 64 deep: in run 26 the link from the top's
+# w_ready register to the next flop ran through 13 wire repeaters.
 proc next_on_chain {net index} {
   set nets [list $net]
-  for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+  for {set level 0} {$level < 64 && [llength $nets] > 0} {incr level} {
     set deeper {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
