@@ -28,9 +28,27 @@ if {abs($pair_start - $band_start) > 1e-6 || abs(2 * $strap_width + $strap_spaci
   error "straps from $pair_start um, $strap_width um wide, leave the partition's fill band at $band_start um"
 }
 
+# TopMetal1 feeds the spine's rails. Its VDD and VSS straps alternate every 18.9 um, centred in
+# the spine with a VDD strap 9 um inside each edge. At the partition's phase the spine's edges
+# were 36 um (VDD, east) and 39 um (VSS, west) from the nearest strap of their net, and run 26's
+# top missed its 1% drop share on the rails there (VDD 1.015% at the east edge, beside a cluster
+# of crossbar registers). On run 26's database this phase gives 0.830% VDD and 0.828% VSS; with
+# VSS at the edges, 0.933% VDD.
+set tm1_width 4.0
+set tm1_pitch 37.8
+set spine_west [expr {[[[$block findInst u_bank_lane0] getBBox] xMax] / double($dbu)}]
+set spine_east [expr {[[[$block findInst u_bank_lane1] getBBox] xMin] / double($dbu)}]
+set half_pitch [expr {$tm1_pitch / 2}]
+set straps [expr {int(($spine_east - $spine_west - $tm1_width) / $half_pitch)}]
+set edge_margin [expr {($spine_east - $spine_west - $tm1_width - $straps * $half_pitch) / 2}]
+set tm1_offset [expr {fmod($spine_west + $edge_margin + $tm1_width / 2, $tm1_pitch)}]
+puts [format "TopMetal1: %d straps across the spine, %.2f um from each edge, offset %.3f um" \
+  [expr {$straps + 1}] $edge_margin $tm1_offset]
+
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 13.6
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
+  -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
