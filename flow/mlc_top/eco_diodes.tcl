@@ -6,10 +6,14 @@
 # antenna_strict.sh) finds the driver's diffusion reached only through the partition's upper
 # layers. In run 21 two hold buffers of the ECO on rd_data[151] and rd_data[212] gave 20 items
 # there, their gates on Metal3 to TopMetal2.
+# The same holds for a partition input whose net the ECO's hold repair split: the new buffer
+# drives the pin on a net without the diode that the edge stage put there (run 26: hold4224 on
+# u_bank_lane1's lane_in_data[9], 20 items at the partition's hold buffers behind two pins).
 # This stage, run on the ECO's database, gives each top gate on a partition output's net a
-# diode beside it unless one stands within 5 um, legalizes only the new diodes, routes their nets
-# again, and fails on an antenna or routing violation. Environment: ODB, ODB_OUT, LAYERS,
-# REPORTS.
+# diode beside it unless one stands within 5 um, and each partition input pin whose net has no
+# diode one beside the pin, legalizes only the new diodes, routes their nets again, and fails on
+# an antenna or routing violation.
+# Environment: ODB, ODB_OUT, LAYERS, REPORTS.
 read_db $::env(ODB)
 source $::env(LAYERS)
 set block [ord::get_db_block]
@@ -26,15 +30,28 @@ proc location {inst} {
 set wanted {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "mlc_bank_lane"} continue
+  set outline [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set diodes {}
     foreach load [$net getITerms] {
       if {[[$load getInst] getMaster] eq $diode_master} {
         lappend diodes [location [$load getInst]]
       }
     }
+
+    # A partition input whose net has no diode gets one just outside the edge that holds the
+    # pin, as in the edge stage. The edge stage's own diodes are left where legalization put them.
+    if {[$iterm isInputSignal]} {
+      if {[llength $diodes] == 0} {
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {abs($x - [$outline xMin]) < abs($x - [$outline xMax]) ? [$outline xMin] - 2 * $dbu : [$outline xMax] + 2 * $dbu}]
+        lappend wanted [list $net $partition $x [expr {round($y)}]]
+      }
+      continue
+    }
+    if {![$iterm isOutputSignal]} continue
     foreach load [$net getITerms] {
       set inst [$load getInst]
       if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $diode_master} continue
@@ -53,7 +70,7 @@ foreach partition [$block getInsts] {
     }
   }
 }
-puts "top gates on partition outputs without a diode within 5 um: [llength $wanted]"
+puts "top gates on partition outputs without a diode within 5 um, and partition inputs without a diode: [llength $wanted]"
 foreach entry $wanted {
   lassign $entry net inst
   puts "  [[$inst getMaster] getName] [$inst getName] on [$net getName]"
@@ -69,7 +86,7 @@ if {[llength $wanted]} {
     while {[$block findInst eco_diode[incr count]] ne "NULL"} {}
     set diode [odb::dbInst_create $block $diode_master eco_diode$count]
     [$diode findITerm A] connect $net
-    $diode setLocation $x [[$inst getBBox] yMin]
+    $diode setLocation $x [expr {[[$inst getMaster] isBlock] ? $y : [[$inst getBBox] yMin]}]
     $diode setPlacementStatus PLACED
     lappend added $diode
   }
