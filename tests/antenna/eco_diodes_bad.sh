@@ -16,20 +16,19 @@ cat > $out/make_bad.tcl <<'EOF'
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 
-# A diode is taken off a net that reaches no partition output, which the stage leaves as it
-# is. Diodes whose net passes without them are put back.
+# A diode is taken off a net that reaches no partition pin, which the stage leaves as it is. Diodes whose net passes without them are put back.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set victim ""
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $diode_master} continue
   set net [[$inst findITerm A] getNet]
-  set partition_output 0
+  set partition_pin 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-      set partition_output 1
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition_pin 1
     }
   }
-  if {$partition_output || [check_antennas -net [$net getName]] > 0} continue
+  if {$partition_pin || [check_antennas -net [$net getName]] > 0} continue
   set name [$inst getName]
   set location [$inst getLocation]
   set orient [$inst getOrient]
@@ -46,7 +45,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm A] connect $net
 }
 if {$victim eq ""} {
-  error "no diode off a partition output is needed by its net"
+  error "no diode off a partition pin is needed by its net"
 }
 puts "BAD COPY antenna: diode $name taken off [$victim getName], antenna nets $violations"
 write_db $::env(BAD_ODB)
