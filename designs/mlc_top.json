@@ -66,8 +66,7 @@
       "+test=second_commit +seed=9",
       "+test=test_mode +seed=10",
       "+test=projection_limits +seed=11",
-      "+test=test_mode_reset +seed=12",
-      "+test=commit_lanes +seed=13"
+      "+test=test_mode_reset +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,7 +20,6 @@ runs=(
   "+test=test_mode +seed=10"
   "+test=projection_limits +seed=11"
   "+test=test_mode_reset +seed=12"
-  "+test=commit_lanes +seed=13"
 )
 
 # BUILD

@@ -896,8 +896,8 @@ module mlc_tb;
     release_core_reset();
   endtask
 
-  // Both resets from time zero; the registers are programmed and committed while the core is
-  // still in reset, so the first load after the core reset already carries that configuration.
+  // Both resets together; the registers are programmed and committed while the core is still in
+  // reset, so the first load after the core reset already carries that configuration.
   task automatic bring_up(int config_index);
     int refused;
     shadow_defaults();
@@ -1391,7 +1391,7 @@ module mlc_tb;
     check_registers("after a refused COMMIT", 1'b0, 1'b0);
     job = queue_job(5, 1 << 2);
     wait_idle(3 * GROUP_SAMPLES);
-    check_registers("at the end", 1'b0, 1'b0);
+    check_registers("after the AHB error checks", 1'b0, 1'b0);
   endtask
 
   // SECOND COMMIT
@@ -1430,6 +1430,9 @@ module mlc_tb;
   // COMMIT BYTE LANES
   // c2 is programmed but not committed while COMMIT gets writes that leave out byte lane 0. None
   // may commit, so g0 must still run with c1. A byte write to lane 0 then commits c2 for g1.
+  // This runs in the ahb_errors run once its own checks are idle, and bring_up resets both
+  // domains first. The bench counts east groups over the whole run, so g0 and g1 come out as
+  // east groups 1 and 2.
   task automatic test_commit_lanes();
     bit [7:0] addresses [4] = '{8'h6D, 8'h6E, 8'h6F, 8'h6E};
     bit [2:0] sizes [4] = '{3'd0, 3'd0, 3'd0, 3'd1};
@@ -1474,7 +1477,7 @@ module mlc_tb;
     wait_load_closed();
     job = queue_job(1, 1 << 2);
     wait_idle(3 * GROUP_SAMPLES);
-    check_registers("at the end", 1'b0, 1'b0);
+    check_registers("after the byte COMMIT to 0x6C", 1'b0, 1'b0);
   endtask
 
   // TEST MODE
@@ -1555,9 +1558,11 @@ module mlc_tb;
       "tag_errors": test_tag_errors();
       "commit_under_backpressure": test_commit_under_backpressure();
       "core_reset_during_basis_writes": test_core_reset_during_basis_writes();
-      "ahb_errors": test_ahb_errors();
+      "ahb_errors": begin
+        test_ahb_errors();
+        test_commit_lanes();
+      end
       "second_commit": test_second_commit();
-      "commit_lanes": test_commit_lanes();
       "test_mode": test_test_mode();
       "test_mode_reset": test_test_mode_reset();
       "projection_limits": test_projection_limits();

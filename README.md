@@ -37,7 +37,7 @@ sign-off rtl of run 07), the clock gates opened in reset (sign-off gatesim of ru
 lane's run gate left out of that (sign-off rtl of run 09), and single-slot selects that read
 their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2), and a COMMIT write that
 commits only when it writes byte lane 0 (a byte or halfword write to 0x6D to 0x6F with
-`hwdata` bit 0 set committed; the bench's `commit_lanes` run, commit e7ba9f8).
+`hwdata` bit 0 set committed; the bench's `ahb_errors` run, commit e7ba9f8).
 
 ## Targets and results
 
