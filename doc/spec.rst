@@ -1081,7 +1081,9 @@ Power
      - signals, in the spine and channels only
    * - TopMetal1
      - straps, which are the partition's power pins
-     - none outside the partitions
+     - straps in the spine and channels, 4.0 um at a 37.8 um pitch, VDD and
+       VSS alternating and centred in the spine with VDD 9 um inside each
+       edge. They feed the Metal1 rails
    * - TopMetal2
      - fill only, clear of the top's strap bands, and obstructed there in the
        abstract
