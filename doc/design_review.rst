@@ -223,7 +223,7 @@ each fault with a failing case.
      - serious
      - Release 1.5 comes from one ``make signoff`` of one commit on an empty
        build folder, with ``--release`` on that build.
-     - open: run 24, from an empty build, stopped in the partition's ECO, and run 25 on a copy in the top's ECO
+     - open: run 27 (release 1.5) built both levels from an empty build folder and passed sign-off, ``--release`` and every own check, but four corrections reached its clone during the run
    * - H7
      - The top's tree reached the partition ``clk`` pins 0.13 to 0.17 ns
        earlier in run 21 than in run 20 for no known cause, 4 ps inside the
@@ -238,7 +238,7 @@ each fault with a failing case.
      - serious
      - Spare modules on a grid over each level's logic area, inputs tied,
        checked by the floorplan check and listed in the hand-off.
-     - open: built in run 25 (partition signed off but for the record item, top to its ECO), not in the hand-off
+     - run record 27 (both levels signed off with spares, spare lists in the hand-off)
    * - H9
      - The partition's GDS held TopMetal2 fill that its abstract did not
        declare, so a parent with another strap pitch could short its straps
@@ -246,7 +246,7 @@ each fault with a failing case.
      - serious
      - TopMetal2 is declared in the partition abstract (integration notes,
        TopMetal2).
-     - open: in run 25's partition abstract, top not yet signed off with it
+     - run record 27 (top signed off with the obstructing abstract)
    * - H10
      - The README showed no utilization, and no own script measured it.
      - minor

@@ -5,14 +5,13 @@ Lacombe-MLC integration notes
 The combiner reaches chip integration as one hard block, ``mlc_top``, which holds four
 placements of the hardened partition ``mlc_bank_lane``. These notes cover what the chip team
 needs to place and time it. Every figure comes from run record 18 at commit 75a2287 unless a
-row, a caption or a paragraph names another source. Run 21 (commit 7ef167d, the latest build)
-rebuilt the partition from its closing ECO and the top from placement; the clock arrivals, port
-budgets, boundary slacks, static IR, density, fill timing bound, view checks and early views
-are restated from it. The bank path and scan chain tables and the other figures that name no
-run are run 18's and were not restated from run 21. The spare cells, the TopMetal2
-obstruction and the repeated partition clock branch belong to the flow since commit 34b35a0,
-which run 24 built only as far as the partition's closing ECO, and release 1.4 does not carry
-them. Function, ports and registers are in the Specification and the Interface document.
+row, a caption or a paragraph names another source. Run 27 (the flow of commit ccfaa14, release
+1.5) built both levels from an empty build folder; the hand-off below is its build. The static
+IR, the partition clock offsets, the fill timing bound, the spare cells and the open items are
+restated from it. The register clock arrivals, port budgets, boundary slacks, density, view
+checks and early views are run 21's and were not restated from run 27, and the bank path and
+scan chain tables and the other figures that name no run are run 18's. Function, ports and
+registers are in the Specification and the Interface document.
 
 
 Partition abstract
@@ -171,10 +170,11 @@ repeaters on every hop of the partition branch longer than 320 um, two on the tr
 the layer that detailed routing picks moves the pins much less. The step adds a routed
 allowance to its placement estimate (-0.073 ns at slow, -0.119 ns at fast, the mean difference
 between the estimate and flat timing on a routed trial of the step) and fails where the offset
-to expect leaves less than 0.05 ns to the tolerance. In run 25 it expected +0.002 to +0.008 ns
-at slow and +0.022 to +0.027 ns at fast. Routed and timed flat, the offsets were:
+to expect leaves less than 0.05 ns to the tolerance. In run 27 it put two repeaters on the trunk
+and expected +0.006 to +0.011 ns at slow and +0.025 to +0.030 ns at fast. On the final layout,
+timed flat (``scripts/clock_offset.sh``), the offsets were:
 
-.. list-table:: Partition clock offsets after routing, run 25 (flat timing on the routed top before its ECO, ns)
+.. list-table:: Partition clock offsets, run 27 (flat timing on the final layouts, ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -184,31 +184,29 @@ at slow and +0.022 to +0.027 ns at fast. Routed and timed flat, the offsets were
      - Fast
      - Margin
    * - ``u_bank_lane0``
-     - +0.079
-     - 0.095
-     - +0.075
-     - 0.099
+     - +0.053
+     - 0.121
+     - +0.061
+     - 0.113
    * - ``u_bank_lane1``
-     - +0.046
-     - 0.128
-     - +0.051
-     - 0.123
+     - +0.032
+     - 0.142
+     - +0.045
+     - 0.129
    * - ``u_bank_lane2``
-     - +0.010
-     - 0.164
-     - +0.023
-     - 0.151
+     - +0.002
+     - 0.172
+     - +0.022
+     - 0.152
    * - ``u_bank_lane3``
-     - +0.009
-     - 0.165
+     - +0.002
+     - 0.172
      - +0.022
      - 0.152
 
-Every position keeps at least 0.095 ns to the tolerance, and slow and fast agree within
-0.013 ns at each. The trunk was routed 81% on Metal2 this time, and its repeated hops took the
-same time as in the trial of run record 24 (0.120 ns each at slow). What the repeaters do not
-cover is the last hop to each pair of partitions, 817 to 959 um without a repeater, which put
-``u_bank_lane0`` and ``u_bank_lane1`` 0.02 to 0.07 ns later than the other two, while the
+Every position keeps at least 0.113 ns to the tolerance. What the repeaters do not cover is the
+last hop to each pair of partitions (817 to 959 um without a repeater in run 25), which puts
+``u_bank_lane0`` and ``u_bank_lane1`` 0.02 to 0.05 ns later than the other two, while the
 estimate had all four within 5 ps. A lead of the partition clock costs setup into the
 partition, and a lag costs hold into it; the input budgets' 0.2 ns allowance covers the first,
 and the input minimum, checked below, the second.
@@ -619,7 +617,7 @@ TopMetal2 straps join them by vias at every crossing and are fed at both ends on
 east die edges. The static drop limit of 3% a rail (Specification, Power) is shared, 2% inside
 the partition (fed at the crossings) and 1% at the top, since the two add.
 
-.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 21)
+.. list-table:: Static IR drop at the typical corner (``scripts/ir_drop.sh all``, run record 27)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -628,19 +626,22 @@ the partition (fed at the crossings) and 1% at the top, since the two add.
      - Worst VSS drop
      - Share
    * - ``mlc_bank_lane``
-     - 3.81 mV (0.317%)
-     - 3.28 mV (0.273%)
+     - 2.14 mV (0.179%)
+     - 1.90 mV (0.158%)
      - 2%
    * - ``mlc_top``
-     - 10.06 mV (0.839%)
-     - 11.09 mV (0.924%)
+     - 8.93 mV (0.744%)
+     - 10.53 mV (0.878%)
      - 1%
 
-The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.0 mW
-a partition and 542.2 mW for the block, which is well above the workload's figure and so
+The top's TopMetal1 straps, which feed the spine's rails, are centred in the spine with a VDD
+strap 9 um inside each edge. At the partition's phase the spine's edges lay 36 um (VDD) and
+39 um (VSS) from the nearest strap of their net, and run 26's top read 1.015% VDD there.
+
+The drop analysis takes its currents from a vectorless estimate (input activity 0.2): 119.5 mW
+a partition and 545.7 mW for the block, which is well above the workload's figure and so
 gives margin. Sign-off's power figure from the workload run's activity on the final netlists
-is 43.8 mW for one partition and 202.4 mW for the top with its four
-partitions (run 21).
+is 44.15 mW for one partition and 204.17 mW for the top with its four partitions (run 27).
 
 
 Fill and density
@@ -1017,27 +1018,17 @@ the netlist within 0.2 ns.
 
 What was not checked on these views:
 
-- The fill effect on timing is bounded, not measured (Fill and density). In run 21 both levels'
-  margins cover the bound (partition +0.172 ns, top +0.071 ns with grounded fill); the views
-  are written from the extraction without fill.
-- The partition's TopMetal2 obstruction (Partition abstract) is in the flow since commit
-  af8ca2d and was written from run 22's database; the released abstract (run 21) lacks it.
+- The fill effect on timing is bounded, not measured (Fill and density). In run 27 both levels'
+  margins cover the bound (partition +0.197 ns, top +0.113 ns setup with grounded fill); the
+  views are written from the extraction without fill.
 - The partition has no early view (its ports agree within 0.2 ns, above).
 
 Open items in this hand-off
 ===========================
 
-- This hand-off is release 1.4's (run 21). The flow since adds spare cells, the TopMetal2
-  obstruction, the repeated partition clock branch and a slew margin at the partition's global
-  route, and no build of it has reached sign-off (run record 24). Release 1.4's views carry no
-  spares.
-- Run 21's top GDS passes the kit's antenna deck in sign-off, but the deck read strictly
-  (``scripts/antenna_strict.sh``, a diode counted only where the layers up to it join it)
-  finds 20 items: the gates of two hold buffers that the closing ECO put on ``rd_data[151]`` and
-  ``rd_data[212]``, partition outputs, on Metal3 to TopMetal2. The stage after the ECO in the
-  present flow (``flow/mlc_top/eco_diodes.tcl``) puts a diode beside each top gate on a
-  partition output's net; it gave 0 items in run 22, which is not released.
-- The partition registers lead the top's by up to 0.170 ns at slow in run 21, within 4 ps of
-  the 0.174 ns tolerance (Clocking at the boundary, with the cause and the fix in the flow).
+- This hand-off is release 1.5's (run 27). Run 27 started from commit 77048e3 and took four
+  corrections during the run, each before the first stage that reads the changed file (run
+  record 27), so it is not one ``make signoff`` from a clean checkout.
+- The tables that name run 21 or run 18 were not restated from run 27 (the first paragraph).
 - In the ``shift`` mode the top's view is 2.8 ns optimistic at ``rst_n`` at slow (Timing
   views), so that path is to be timed on the netlist.

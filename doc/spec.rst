@@ -978,7 +978,7 @@ in the integration notes (Spare cells).
    :widths: 40 60
 
    * - Item
-     - Partition (run record 24)
+     - Partition (run record 27)
    * - Mix per module
      - two inverters and two buffers (sizes 1 and 4), nand2, nor2, and2, or2,
        xor2, xnor2, mux2, a21oi, o21ai, and one scan flip-flop with
@@ -1052,14 +1052,14 @@ which is the cost of the distance.
    :widths: 40 60
 
    * - Item
-     - Top (run record 25)
+     - Top (run record 27)
    * - Modules and spare cells
-     - 24 (2 x 12), so 336 spare cells (1.82% of the 18,418 cells as placed),
+     - 24 (2 x 12), so 336 spare cells (1.82% of the 18,414 cells as placed),
        and 96 tie cells
    * - Pitch
-     - 198.24 x 218.89 um
+     - 198.05 x 217.45 um
    * - Distance from any point of the area to a module centre
-     - at most 147.7 um; the floorplan check holds every logic cell within
+     - at most 147.1 um; the floorplan check holds every logic cell within
        155 um of a full module
    * - Area
      - 5,487 um2 with the tie cells, 0.42% of the spine

@@ -399,3 +399,43 @@ Hold is shown before the clock tree, where it is not yet repaired.
      - 0
      - 0 (router)
      - 
+   * - 26
+     - 82f6ec1
+     - mlc_bank_lane
+     - from an empty build; ECO met every check in one round; SIGNOFF PASS with --record and --release
+     - +0.495 (sign-off)
+     - 0
+     - +0.068
+     - 0
+     - clean (sign-off drc, extra rules and density)
+     - 863,847 (sign-off cell_area_um2)
+   * - 26
+     - 82f6ec1
+     - mlc_top
+     - from synthesis; ECO six rounds, fill bound missed (-0.057); sign-off FAIL on its bench-run count alone; floorplan check, drop share and strict antenna deck failed
+     - +0.453 (sign-off)
+     - 0
+     - +0.104
+     - 0
+     - clean (sign-off drc); strict antenna 20
+     - 365,540 (sign-off cell_area_um2)
+   * - 27
+     - 77048e3 to ccfaa14
+     - mlc_bank_lane
+     - from an empty build (four corrections reached the clone during the run); SIGNOFF PASS with --record and --release
+     - +0.495 (sign-off)
+     - 0
+     - +0.068
+     - 0
+     - clean (sign-off drc, extra rules and density)
+     - 863,847 (sign-off cell_area_um2)
+   * - 27
+     - 77048e3 to ccfaa14
+     - mlc_top
+     - from synthesis; ECO one round, fill bound met (+0.113); SIGNOFF PASS with --record; every own check of make signoff passed
+     - +0.344 (sign-off)
+     - 0
+     - +0.087
+     - 0
+     - clean (sign-off drc, extra rules and density); strict antenna 0
+     - 363,455 (sign-off cell_area_um2)

@@ -10,26 +10,15 @@ around the top level `mlc_top`.
 
 ![routed top](runs/mlc_top_routed.png)
 
-**Status: the design is not signed off.** No `make signoff` from a clean checkout has yet given
-SIGNOFF PASS at every level with every own check passing. Release 1.4 (run 21, commit 7ef167d,
-on a copy of run 20's build, run record `runs/21_closing_run.rst`) passed the sign-off command
-whole at both levels, with the kit's
-extra DRC rules and its density deck on the filled layouts: `SIGNOFF PASS mlc_bank_lane` (29
-items) and `SIGNOFF PASS mlc_top` (30 items), and `signoff run --release` at both levels. Its make
-target ended with `signoff: some part failed`, since its top GDS fails the strict reading of the
-kit's antenna deck with 20 items, which run 22 corrected
-but did not release. Since then the flow adds spare cells at both levels, the partition's
-TopMetal2 obstruction, a slew margin at the partition's global route, repeaters on the top's
-partition clock branch, and a utilization script. Run 24 (commit 139dc19, run record
-`runs/24_clean_run.rst`), from an empty build folder, was stopped in the partition's closing
-ECO on a check of the ECO's own that counted antenna diodes as fanout, which sign-off does not;
-that check is corrected since. Run 25 (run record `runs/25_trial_run.rst`) ran that flow on a
-copy of run 24's build: the partition met its ECO in one round and passed every design check of
-the sign-off command (setup +0.495 ns, hold +0.068 ns), and the top's new clock branch kept the
-offset 0.095 ns or more from its tolerance, but the top's ECO stopped in its third round on a
-congested incremental global route, corrected since and not yet rebuilt. No build of the
-present flow has reached sign-off at the top. Figures come from run 21 unless a row names
-another run.
+**Status: the design is not signed off.** Run 27 (run record `runs/27_release_run.rst`)
+built both levels from an empty build folder and gave `SIGNOFF PASS mlc_bank_lane` (29 items)
+and `SIGNOFF PASS mlc_top` (30 items), with the kit's extra DRC rules and its density deck on the
+filled layouts, and every own check of `make signoff` passed (Own checks, below). It is not one
+`make signoff` from a clean checkout: it started from commit 77048e3, and four corrections
+found by run 26 reached its clone during the run, each before the first stage that reads the
+changed file (the run record lists them). Its build is the one that a clean run of commit
+ccfaa14 makes, but no such run has been made. Release 1.5 (below) is taken from run 27. Figures
+come from run 27 unless a row names another run.
 
 **RTL freeze** was declared at commit 9c91638. The RTL changed after it five times, each
 for a named report: the partition's reset stage and the packed `x_taken` (flat timing and
@@ -37,75 +26,40 @@ sign-off rtl of run 07), the clock gates opened in reset (sign-off gatesim of ru
 lane's run gate left out of that (sign-off rtl of run 09), and single-slot selects that read
 their ring bit (sign-off rtl of runs 09 and 10, commit efc0fd2), and a COMMIT write that
 commits only when it writes byte lane 0 (a byte or halfword write to 0x6D to 0x6F with
-`hwdata` bit 0 set committed; the bench's `ahb_errors` run, commit e7ba9f8).
+`hwdata` bit 0 set committed; the bench's `ahb_errors` run, commit e7ba9f8). That change was laid
+out by a new run of the flow at both levels (run 27); no ECO script or metal patch was made for
+it.
 
 ## Targets and results
 
-Figures come from run 21 (commit 7ef167d, run record `runs/21_closing_run.rst`) unless the
-Run column names another source. The main sizes and margins are derived in the
-specification (Floorplan, Margins).
+Figures come from run 27 (run record `runs/27_release_run.rst`) unless the Run column names
+another source. The main sizes and margins are derived in the specification (Floorplan,
+Margins).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.291 ns, top +0.556 ns (sign-off) | 21 |
-| Hold, fast corner, extracted, both modes | met | partition +0.071 ns, top +0.103 ns (sign-off) | 21 |
-| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.650 ns (slow), hold +0.249 ns slow, +0.062 ns fast, both modes | 21, `scripts/flat_timing.sh` |
-| Partition port budgets against the top's paths, every port and position | met | met; least margins +0.049 ns (output maximum, `rd_data` at `u_bank_lane2`) and +0.068 ns (input minimum, `lane_in_data` at `u_bank_lane0`) | 21, `scripts/budget_check.sh` |
-| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 18 |
-| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 18 |
+| Core clock, slow corner, extracted, both modes | 8.695 ns, setup met | partition +0.495 ns, top +0.344 ns (sign-off) | 27 |
+| Hold, fast corner, extracted, both modes | met | partition +0.068 ns, top +0.087 ns (sign-off) | 27 |
+| Flat timing across the hierarchy (both netlists, each partition's SPEF at its instance) | met | setup +0.216 ns (slow), hold +0.225 ns slow, +0.068 ns fast, both modes | 27, `scripts/flat_timing.sh` |
+| Partition port budgets against the top's paths, every port and position | met | met; least margins +0.258 ns (output maximum, `lane_need` at `u_bank_lane0`) and +0.025 ns (input minimum, `lane_in_valid` at `u_bank_lane1`) | 27, `scripts/budget_check.sh` |
+| Partition clock offset, partition registers' mean against the top's, every position | within 0.174 ns | +0.002 to +0.053 ns at slow, +0.022 to +0.061 ns at fast | 27, `scripts/clock_offset.sh` |
+| Group time, `w_last` to `e_last` | at most 8,192 cycles | 7,278 (RTL simulation) | bench `test=workload`, 27 |
+| Bank read, sequencer address to lane input register | at most 8, equal for all banks | 7 in each of the 4 banks (RTL simulation); 7 register stages in all 16 banks of the final netlists | `scripts/latency_probe.sh`, `scripts/bank_paths.sh`, 27 |
 | Lane result to east port, no back-pressure | at most 5 cycles | 3 (RTL simulation) | `scripts/latency_probe.sh`, 18 |
-| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.69 to 0.80 ns slow, 0.31 to 0.35 ns fast | `make clock-report`, 18 |
-| SRAM output load (`A_DOUT`) | 64 fF | worst 13.4 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 18 |
-| Partition utilization, cells and macros over the core | 52% | 51.85% placed, 56.33% after the ECO; cells over the core less SRAMs and keep-outs 38.77% and 44.84% | `scripts/utilization.tcl`, 22 (run 21 the same) |
+| SRAM clock lead | about 0.9 ns at slow (a working figure) | 0.68 to 0.70 ns slow, 0.30 to 0.32 ns fast | `make clock-report`, 27 |
+| SRAM output load (`A_DOUT`) | 64 fF | worst 11.4 fF slow, 0 of 256 pins over at slow and typical | `make sram-loads`, 27 |
+| Partition utilization, cells and macros over the core | 52% | 52.22% placed, 56.63% after the ECO; cells over the core less SRAMs and keep-outs 39.27% and 45.24% | `scripts/utilization.tcl`, 27 |
 | Partition outline | at most 2,640,000 um2 | 1,636.32 x 1,610.28 um = 2,634,933 um2 | 18 |
 | Top die | at most 12,000,000 um2 | 3,672.96 x 3,258.36 um = 11,967,826 um2 | 18 |
-| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 18 |
-| Static IR drop | 2% partition, 1% top | 0.317% partition, 0.924% top (VSS; VDD 0.839%) | `scripts/ir_drop.sh`, 21 |
-| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, 862 rules and the density deck on the filled GDS; fill against the top's wires at the partition edges: 0 items; strict antenna deck on the top's merged GDS: 20 items, FAIL (run 20: 0) | sign-off, `scripts/fill_edges.py`, `scripts/antenna_strict.sh`, 21 |
-| Metal fill's timing effect, bounded with grounded fill (own check) | setup and hold met | partition +0.231 to +0.172 ns, top +0.147 to +0.071 ns (the top timed with the partitions by their budgets) | `scripts/fill_timing.sh`, 21 |
-| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 18 |
-| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,301 synthesized | 18 |
-| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 18 |
-| Power (sign-off, workload activity) | reported | partition 43.8 mW, top with four partitions 202.4 mW | 21 |
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
-| `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | top-level and partition testbenches (`tests/tb`), vectors (`tests/cases`, generated), the clock-gate simulation model, latency probe, four-state run, scan shift harnesses |
-| `flow/` | constraints by mode, flow settings and scripts per level, shared Tcl (`flow/lib`), the closing ECO (`flow/eco`), extraction and hand-off constraints (`flow/handoff`) |
-| `designs/` | the sign-off command's design descriptions |
-| `signoff/` | sign-off configurations, locked limits, open items (`signoff/pending`) |
-| `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and records, layout pictures, `signoff.csv` (written by `signoff run --record`), the bank path report of the closing run |
-| `scripts/` | the project's own checks and the layout picture generator |
-
-## Tools
-
-The `signoff` command (1.6d) is the project's sign-off and must be installed; only its
-SIGNOFF PASS signs a level off. The flow uses OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2
-kit in `$PDK_ROOT`. The model needs Python 3 alone.
-
-## Commands
-
-| Command | Does |
-|---|---|
-| `make ci` | the test command: model checks, bench, latency probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan and scan check, `signoff run --early` at both levels, all side by side |
-| `make` or `make handoff` | both levels from synthesis to GDS, and the hand-off views in `build/handoff/LEVEL/` (listed in the integration notes, Hand-off views) |
-| `make signoff` | both levels to their hand-off views, `signoff run` on the partition beside the top's build, then on the top beside the layout checks, then the timing checks; fails if any part fails |
-| `make own-checks` | the layout checks (latency probe, four-state run, scan shift, bank paths, static IR, partition clock report, SRAM output loads, top floorplan and chain check, strict antenna deck on the top's GDS, abstract antenna data, fill timing bound, fill at the partition edges) and the timing checks (flat timing, clock offset, port budgets, timing views and their constraints) |
-| `make synth-bank` ... `make final-bank`, `make views-bank` | the partition's stages: synthesis, placement, clock tree, global and detailed route, final stage with the closing ECO, views |
-| `make synth-top` ... `make final-top`, `make views-top` | the same for the top |
-| `make pictures` | the layout pictures in `runs/` from both final GDS files |
-| `bash tests/run_bench.sh` | the bench runs alone |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
-
-Each stage reruns when the content of its inputs changes, not their dates. Runs pin their
-thread count with `NUM_CORES` (8, or 10 from run 17 on, as each run record states). Run flow targets from one make
-process at a time: two make processes that evaluate the same stamps at once can race.
+| Plain channels between partitions | at most 40 um | 37.80 um, repeaters only | `make floorplan-top`, 27 |
+| Static IR drop | 2% partition, 1% top | 0.179% partition (VSS 0.158%), 0.878% top (VSS; VDD 0.744%) | `scripts/ir_drop.sh`, 27 |
+| DRC (kit's main deck, extra rules, density), LVS, antenna | clean | clean at both levels in sign-off, the density deck on the filled GDS; fill against the top's wires at the partition edges: 0 items; strict antenna deck on the top's merged GDS: 0 items | sign-off, `scripts/fill_edges.py`, `scripts/antenna_strict.sh`, 27 |
+| Metal fill's timing effect, bounded with grounded fill (own check) | setup and hold met | partition +0.197 ns setup, +0.068 ns hold; top +0.113 ns setup, +0.050 ns hold (the top timed with the partitions by their views) | `scripts/fill_timing.sh`, 27 |
+| Spare cells | about 1% to 1.5% of cells, every logic cell within 155 um of a full module | partition 588 (1.37%), 151.8 um; top 336 (1.82%), 146.9 um | floorplan check, 27 |
+| Partition cells (estimate 17,000; planned 33,465) | ceiling 34,000, synthesis at most 51,000 | 33,344 synthesized at M = 6 | 27 |
+| Top cells (estimate 15,000; planned about 15,300) | ceiling 30,000, synthesis at most 45,000 | 15,272 synthesized | 27 |
+| Coverage, lines and branches | 90% | partition 100% / 93.9%, top 99.5% / 97.4% | sign-off, 27 |
+| Power (sign-off, workload activity) | reported | partition 44.15 mW, top with four partitions 204.17 mW | 27 |
 
 ### Own checks
 
@@ -130,8 +84,8 @@ process at a time: two make processes that evaluate the same stamps at once can 
 | `scripts/fill_edges.py` | the top's own metal inside each partition outline against the partition's fill on the merged GDS: overlaps and spacing under 0.42 um | run 17's top GDS (750 items) |
 | `flow/handoff/lef_antenna.tcl` | gate, diffusion and partial metal and cut areas of every signal pin of both abstracts, read back and compared before the LEF is put in place | `tests/antenna/lef_antenna_bad.sh` (a removed gate area, a removed diffusion area, a changed metal area) |
 | `scripts/stage_table.py` | worst setup and hold of each level at each stage of a build, placement to the last ECO round | `--bad-input` (a build without the partition's ECO log) |
-| `flow/mlc_top/eco_diodes.tcl` | after the diodes of the top's final stage, antennas and routing violations on the whole database | `tests/antenna/eco_diodes_bad.sh` (a diode taken off a net that the stage does not touch: antenna nets 1) |
-| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round on a miss with it; fanout counts no antenna diode, as sign-off counts it, and the check fails on a violator line it cannot read | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
+| `flow/mlc_top/eco_diodes.tcl` | after the top's final stage has given a diode to each top gate on a partition output without one within 5 um, and to each partition input whose net has none, antennas and routing violations on the whole database | `tests/antenna/eco_diodes_bad.sh` (a diode taken off a net that the stage does not touch: antenna nets 1) |
+| `flow/eco/eco.tcl` | the closing ECO's own check after each round: setup, hold, slew, capacitance, fanout, clock-pin slew, antennas, routing violations, and setup and hold on an extraction with the fill (`flow/eco/fill_parasitics.sh`); fails the final stage on a miss without the fill, and takes another round (six at most) on a miss with it, whose sizing pass keeps each resized net's extraction and swaps no pins; fanout counts no antenna diode, as sign-off counts it, and the check fails on a violator line it cannot read | the routed partition before the ECO in run 08 (hold at fast, 33 slew, 2 capacitance, 19 fanout misses); with the fill, the routed partition before run 21's ECO (setup -0.453 ns at slow) |
 
 ## Closed and open
 
@@ -157,55 +111,45 @@ Closed in run 21 (run record `runs/21_closing_run.rst`):
 - Earlier closures (runs 08 to 16) stand: partition rtl, SRAM output load, clock-pin slew, top
   electrical, the closing ECO loop, the lock check in a clone.
 
-Done since release 1.4, not yet signed off at the top (run records `runs/24_clean_run.rst` and `runs/25_trial_run.rst`):
+Closed in run 27 (run records `runs/26_clean_run.rst` and `runs/27_release_run.rst`):
 
-- Spare cells at both levels, 14-cell modules on a grid over each level's logic area, checked
-  by the floorplan check (`tests/floorplan/spares_bad.sh` shows each fault failing) and listed
-  in the hand-off (integration notes, Spare cells). Run 24 placed the partition's: 42 modules,
-  588 spare cells (1.37%), every logic cell within 152.8 um of a full module.
-- The partition with spares, the slew margin and the ECO's corrected fanout check, in run 25
-  on a copy of run 24's build: one ECO round (402 cells), every design check of the sign-off
-  command passed, setup +0.495 ns and hold +0.068 ns (run 21: +0.291 and +0.071 ns).
-- The partition clock offset after routing in run 25: +0.009 to +0.079 ns at slow and +0.022 to
-  +0.075 ns at fast, 0.095 ns or more from the 0.174 ns tolerance (run 21: -0.170 ns at slow).
-- The cause of the partition clock offset's move between runs 20 and 21: the detailed router
-  laid the 920 um trunk to the four partitions mostly on Metal2 in run 20 and mostly on Metal4
-  in run 21, from the same global routes, which put the partition pins 0.13 ns earlier at slow.
-  The top's tree step now puts repeaters on that branch and fails where the offset to expect
-  after routing leaves less than 0.05 ns to the tolerance (integration notes, Clocking at the
-  boundary).
-- The partition's abstract obstructs TopMetal2 outside the top's strap bands, since the kit's
-  density rule keeps TopMetal2 fill in the partition (integration notes, Partition abstract).
-- A 25% slew and capacitance margin at the partition's global route: run 24's partition entered
-  its ECO with 1 slew miss (run 22: 36) and +0.229 ns setup (run 22: -0.059 ns), and its first
-  ECO round changed 402 cells (run 22: 457).
-- The cause of the top's shift-mode `rst_n` margin is stated (integration notes, Timing views).
-- The diode stage is seen to fail, and the utilization script is in the layout checks.
+- A COMMIT write that leaves out byte lane 0 no longer commits (commit e7ba9f8). The bench's
+  `ahb_errors` run checks byte writes to 0x6D, 0x6E and 0x6F and a halfword write to 0x6E, each
+  with `hwdata` 0x01010101 and 0xFFFFFFFF, and a byte COMMIT to 0x6C; on the RTL before the
+  change it ends BENCH FAIL with 9 errors. Both levels were laid out again with the change and
+  signed off in run 27.
+- Spare cells at both levels, in a signed-off layout: 42 modules and 588 spares in the partition
+  (1.37% of its cells, every logic cell within 151.8 um of a module centre), 24 modules and 336
+  spares at the top (1.82%, 147.1 um), checked by the floorplan check and listed in the hand-off
+  (integration notes, Spare cells).
+- The partition's TopMetal2 obstruction, signed off at the top.
+- The fill timing bound at the top: +0.113 ns setup and +0.050 ns hold with grounded fill (run 26:
+  -0.057 ns). The ECO's sizing pass now keeps each resized net's extraction with the fill and
+  swaps no pins (commit 77048e3): in run 26 it sized on a fill slack of +0.133 ns that read
+  -0.388 ns once extracted, and swapped pins back and forth for four rounds.
+- The top's drop share: VDD 0.744% and VSS 0.878% against 1% (run 26: VDD 1.015%), with the
+  spine's TopMetal1 straps centred in it (commit b60a7aa).
+- The strict antenna deck on the top's GDS: 0 items (run 26: 20, release 1.4: 20). The diode
+  stage also gives a diode to every partition input whose net the ECO split (commit 26888a2);
+  run 27 added 108.
+- The clock offset with the repeated partition branch (Targets and results).
+- The floorplan check follows a scan link through 13 wire repeaters (commit 1cf5fbb).
+- Earlier work since release 1.4 stands: the slew margin at the partition's global route, the
+  ECO's fanout check that counts no antenna diode, the congestion fix of the ECO's incremental
+  route, the utilization script, the cause of the top's shift-mode `rst_n` margin (integration
+  notes, Timing views).
 
 Open:
 
-- Release 1.5 from one clean `make signoff`, with `--release` at both levels, has not been
-  made. Run 24 stopped in the partition's ECO on a fanout check of the ECO's own that counted
-  antenna diodes, and run 25, on a copy of its build, in the top's ECO on a congested
-  incremental global route (GRT-0116). Both are corrected in the flow; the second correction
-  (commit 1f18f32) was tried only on run 25's top, whose ECO then passed. The top's spares, the TopMetal2
-  obstruction at the top and the top's closing figures are therefore not yet signed off.
-- The top's ECO with the congestion fix ends after four rounds with setup +0.189 ns and hold
-  +0.053 ns, but -0.001 ns of setup with grounded fill (run 22: +0.051 ns), so the fill timing
-  bound would fail at the top; the ECO's sizing pass reports no setup violation on the same
-  extraction, for a cause not yet found (run record 25).
-- The new clock branch leaves the partitions 0.02 to 0.07 ns apart, from the unrepeated last
-  hop to each pair (run 25).
-- Release 1.4's top GDS (run 21) fails the strict antenna deck (`scripts/antenna_strict.sh`)
-  with 20 items: the gates of two hold buffers that the top's ECO put on `rd_data[151]` and
-  `rd_data[212]`, partition outputs. The diode stage after the ECO (`flow/mlc_top/eco_diodes.tcl`)
-  gave 0 items in run 22, which is not released. Run 22's diode stage left 61 top gates more
-  than 5 um from a diode after legalization moved the diodes; the strict deck passed them.
-- The top's spare modules come to about 1.8% of its cells (a trial on run 22's placement), over the 1% to 1.5% aimed at,
-  because the 400 um spine needs two columns of modules to keep every cell within 155 um.
+- The design is not signed off by the rule that one `make signoff` from a clean checkout must
+  pass whole: run 27's clone took four corrections during the run (Status).
+- The top's spare modules come to 1.82% of its cells, over the 1% to 1.5% aimed at, because the
+  400 um spine needs two columns of modules to keep every cell within 155 um.
 - In the `shift` mode the top's view is 2.8 ns optimistic at `rst_n` at slow against the
   netlist, which times that port by a maximum delay without clock latency; a parent must time
   that path on the netlist.
+- The diode stage's 5 um reach is measured before legalization moves the diodes (run 22 left 61
+  top gates farther than that; the strict deck passed them).
 
 Weaknesses of the tests, as found by sign-off's mutants and by reading the RTL. Each of these
 mutants survives every bench run, and no port shows the change under the specified protocol,
@@ -224,6 +168,15 @@ Partition survivors 94 and 104 are caught only by the partition's own bench, whi
 bars do not count.
 
 ## Release
+
+Release 1.5 is the commit tagged `v1.5`, which holds run 27's records (run record
+`runs/27_release_run.rst`); the design and flow that run 27 built are those of commit ccfaa14.
+`signoff run signoff/NAME.toml --release` was run at both levels on run 27's build, from its
+clone at ccfaa14 holding run 27's `runs/signoff.csv`: `SIGNOFF PASS mlc_bank_lane`, 30 items;
+`SIGNOFF PASS mlc_top`, 31 items. It adds the COMMIT byte-lane change, spare cells at both levels, the partition's
+TopMetal2 obstruction, the repeated partition clock branch, the diodes at partition inputs, and
+the spine's TopMetal1 phase; the strict antenna deck finds 0 items on its top GDS. Open at
+release 1.5: the run was not one clean checkout (Status), and the items under Open above.
 
 Release 1.4 is commit 0a2d18d (tag `v1.4`), which holds run 21's records (with run record
 `runs/21_closing_run.rst`); the design and flow that run 21 built are those of commit 7ef167d,
